@@ -171,7 +171,7 @@ Top-level ports
      - ``clk``, ``ring_clk``
      - Scan chain outputs
 
-Probe, build, ring and core clock pins are on the west edge. Result, TAP and
+Probe, build, ring, core clock and reset pins are on the west edge. Result, TAP and
 scan pins are on the south edge.
 
 Data formats
@@ -548,7 +548,7 @@ Memory BIST
 A BIST run starts when ``start`` changes from 0 to 1, as seen in the core
 clock domain, and the engine is idle between joins. It runs a March C-
 test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all ten
-macros of every lane at once, and takes about 2,600 core cycles. Every lane
+macros of every lane at once, and takes about 3,600 core cycles. Every lane
 clears its row count when the run starts. When every lane has finished,
 ``done`` is set and each fail bit tells whether its macro returned a wrong
 word. The run leaves every probe queue and result FIFO empty and restores
@@ -571,7 +571,9 @@ Resets
    * - ``rst_n``
      - Every register of the core clock domain in the top and the lanes:
        streams, dispatch, credits, row counts, working copies (to 0), BIST
-       state and status, counters. The engine then has no valid build.
+       state and status, counters. The engine then has no valid build. An
+       apply or snapshot request that is pending stays pending and is
+       served once the domain has left reset.
      - Register ring state and shadows, TAP state, macro contents
    * - ``ring_rst_n``
      - Every register of the ring clock domain: ring pipelines, shadows

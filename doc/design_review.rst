@@ -1,0 +1,128 @@
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design itself. Each row below is a fault shown by a failing
+case, with the change made to the plan and the test or run that covers it.
+Tests are runs of the testbench ``bje_tb``. A run marked planned has not been
+made yet. A later change to the architecture is checked the same way and
+added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - All macros have their signal pins on the west edge. With the
+       east-edge macros mirrored, as first planned, all 80 macros turn their
+       pins to the lane boundary and about 1,000 pins a lane cannot be
+       reached.
+     - serious
+     - West-edge macros are mirrored (MY) and east-edge macros stay R0, so
+       the pins face the middle of the lane.
+     - Floorplan check in CI (macro orientation against pin side). Lane and
+       top placement runs, planned.
+   * - 2
+     - A long edge of the lane stacks 2 x 84 + 42 + 28 + 33.6 = 271.6 um of
+       macros, about 284 um with halos, in a lane planned 261 um tall.
+     - serious
+     - The lane becomes about 78 x 284 um at the same area, and ``S`` about
+       600 um. Both are redone from the first synthesis.
+     - Floorplan check in CI. Lane and top placement runs, planned.
+   * - 3
+     - A band whose low end equals the first key of a group starts one
+       group early under the first-group rule. With distinct keys about one
+       probe in four streams a group without a match first, and its first
+       pair leaves at cycle 33 (34 at ``ROWS_PER_CYCLE`` 2).
+     - serious
+     - The last first-group address select drives the bank address, the
+       first-group search runs one cycle ahead, and the latency table counts
+       the extra group. ``ROWS_PER_CYCLE`` is 4, since a lower value does
+       not close the table at 32.
+     - ``+test=review``: 32-cycle assertion on every lane, with a band that
+       starts on a group's first key in the lanes at both tips of the L.
+   * - 4
+     - Under the same rule a 32-row band streams nine groups, so a lane
+       takes a probe every nine cycles and the block sustains 0.89 probe a
+       cycle.
+     - serious
+     - The sustained rate is stated for probes that stream at most eight
+       groups (28 band rows at the worst alignment). The power virus uses
+       probes that stream eight groups with four pairs each.
+     - ``+test=workload``: ``probes_per_kcycle`` and
+       ``result_pairs_per_kcycle`` against their goals.
+   * - 5
+     - A last probe (``s_probe_tlast``) that matches nothing leaves no pair
+       to carry ``m_result_tlast``, so the result packet does not end. A
+       last probe that matches in an idle lane ends the packet while a busy
+       lane still holds pairs of earlier probes.
+     - serious
+     - ``m_result_tlast`` ends the whole result packet. An end marker
+       follows the last probe to each non-empty lane, and the last beat,
+       possibly with ``m_result_tkeep`` all zero, leaves when all lanes are
+       done and the merge is empty. Probes are held off until then.
+     - ``+test=review``: last probe with no match, last probe in an idle lane
+       behind a busy one, last probe across two lanes.
+   * - 6
+     - A build of 4,000 rows after one of 8,192 leaves stale fence keys in
+       groups 232 to 255 of lane 3, so the search can end on a stale group
+       and miss true matches. A group that the build fills in part compares
+       stale rows. Dispatch also reads a stale first key for the lane after
+       the last non-empty one.
+     - serious
+     - Each lane counts its rows. Groups at or past the count read as
+       2^32-1 in the search and rows past it never match. The upper bound
+       of the last non-empty lane is 2^32-1, and empty lanes are not
+       touched.
+     - ``+test=review``: a full build, then a shorter one, with probes near
+       the end of the last, partly filled lane.
+   * - 7
+     - The band widths and operators were copied in the top and in each lane
+       and changed at different times. A probe dispatched under the new
+       width was compared under the old one and returned neither result.
+     - serious
+     - Ring writes land in shadow registers. A write to ``APPLY`` holds off
+       probes until the engine is idle and then loads all working copies in
+       one core cycle.
+     - ``+test=review``: widths changed through the ring during traffic, with
+       each probe checked against the model under one of the two
+       configurations.
+   * - 8
+     - BIST started with probes and pairs queued overwrites them while the
+       pointers still count them, or, if it clears the pointers, leaks the
+       top's credits until probes to that lane stall. ``trst_n`` in mid-run
+       leaves half-written banks that later probes match against. A new
+       build during probing writes banks that the search is reading.
+     - serious
+     - BIST and a new build start only when the engine is idle. BIST, an
+       aborted BIST and a new build clear the row counts, so probes wait for
+       a new build. BIST ends by resetting the queue and FIFO pointers and
+       the top's credits.
+     - ``+test=review``: BIST requested under result backpressure,
+       ``trst_n`` in mid-run followed by a build and probes, a build started
+       while probes are queued.
+   * - 9
+     - A bump of one rail feeds about 5,000 um2 at an estimated 1.4 W/mm2,
+       which puts the drop from the bumps to the lane pins at 2.3 to 2.6%
+       against the 1.6% first given to the top.
+     - minor
+     - The split becomes 0.6% in the lane and 1.8% at the top (2.4% at
+       virus power, 3% at 1.25 times), and the top grid is sized to 1.8%.
+       A lane share of 0.4% was not taken, because the macro heat in the
+       lane and the tracks that its straps cost need the margin.
+     - IR runs of the lane and the top, planned.
+
+The same work found these parts of the plan sound: synchronous resets for
+scan, the lane-touch rule with equal keys across lanes, credits under long
+backpressure, the fence loop timing (218 ps access plus the 10% derate,
+50 ps setup, a 32-bit compare), port budgets with registered ports, one
+route register each way to lane 7, pin counts on the lane and hub edges,
+and the track count of the channel and strip, which is tight on M4 and M6
+alone and routable with M2.
