@@ -23,4 +23,13 @@ package bje_macro_fault_pkg;
     return fault_module == module_name && contains(path, fault_path);
   endfunction
 
+  function automatic logic [127:0] apply(string module_name, string path, logic [127:0] word);
+    logic [127:0] result;
+    result = word;
+    if (hit(module_name, path)) begin
+      result[fault_bit] = fault_value;
+    end
+    return result;
+  endfunction
+
 endpackage
