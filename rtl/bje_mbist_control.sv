@@ -1,0 +1,133 @@
+module bje_mbist_control
+  import bje_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // start bit of the TAP, in the tck domain
+  input  logic start,
+
+  // sequencer
+  input  logic grant,
+  output logic waiting,
+  output logic active,
+  output logic run_start,
+  output logic credit_reset,
+
+  // lanes
+  output logic bist_run,
+  input  logic [LANES-1:0] lane_done,
+  input  logic [LANES-1:0][LANE_MACROS-1:0] lane_fail,
+
+  // status
+  output logic busy,
+  output logic done,
+  output logic aborted,
+  output logic [LANES*LANE_MACROS-1:0] fail
+);
+
+  // the lanes flush their queues after bist_run falls, so streams stay held a little longer
+  localparam int SETTLE_CYCLES = 8;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_WAIT,
+    STATE_RUN,
+    STATE_SETTLE
+  } state_t;
+
+  state_t state;
+  logic start_sync;
+  logic start_seen;
+  logic start_rise;
+  logic all_done;
+  logic stop;
+  logic [$clog2(SETTLE_CYCLES)-1:0] settle_count;
+
+  bje_sync #(
+    .STAGES(2)
+  ) u_start_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(start),
+    .q(start_sync)
+  );
+
+  // a start bit still set after a core reset must not begin a run, hence the reset value of one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_seen <= 1'b1;
+    end else begin
+      start_seen <= start_sync;
+    end
+  end
+
+  assign start_rise = start_sync && !start_seen;
+  assign all_done = lane_done == '1;
+  assign run_start = state == STATE_WAIT && start_sync && grant;
+  assign stop = state == STATE_RUN && (!start_sync || all_done);
+  assign credit_reset = stop;
+  assign waiting = state == STATE_WAIT;
+  assign active = state == STATE_RUN || state == STATE_SETTLE;
+  assign busy = state == STATE_RUN;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      settle_count <= '0;
+      bist_run <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (start_rise) begin
+            state <= STATE_WAIT;
+          end
+        end
+        STATE_WAIT: begin
+          if (!start_sync) begin
+            state <= STATE_IDLE;
+          end else if (grant) begin
+            state <= STATE_RUN;
+            bist_run <= 1'b1;
+          end
+        end
+        STATE_RUN: begin
+          if (stop) begin
+            state <= STATE_SETTLE;
+            settle_count <= '1;
+            bist_run <= 1'b0;
+          end
+        end
+        STATE_SETTLE: begin
+          if (settle_count == '0) begin
+            state <= STATE_IDLE;
+          end else begin
+            settle_count <= settle_count - 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // status, kept until the next run starts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      aborted <= 1'b0;
+    end else if (run_start) begin
+      done <= 1'b0;
+      aborted <= 1'b0;
+    end else if (stop) begin
+      done <= start_sync;
+      aborted <= !start_sync;
+    end
+  end
+
+  // the TAP reads the fail bits only while done is set, so they need no reset
+  always_ff @(posedge clk) begin
+    if (stop && start_sync) begin
+      fail <= lane_fail;
+    end
+  end
+
+endmodule
