@@ -23,6 +23,19 @@ module bje_lane (
   output logic [1:0]   scan_out
 );
 
+  logic core_rst_n;
+  logic ring_node_rst_n;
+
+  // reset pin registers, like every other lane input
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_node_rst_n <= ring_rst_n;
+  end
+
+
   logic           reg_write;
   logic [6:0]     reg_addr;
   logic [31:0]    reg_write_data;
@@ -70,7 +83,7 @@ module bje_lane (
   // register ring
   bje_ring_node u_ring_node (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
+    .ring_rst_n(ring_node_rst_n),
     .in_valid(ring_in_valid),
     .in_data(ring_in_data),
     .out_valid(ring_out_valid),
@@ -84,7 +97,7 @@ module bje_lane (
 
   bje_lane_registers u_registers (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
+    .ring_rst_n(ring_node_rst_n),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_write_data(reg_write_data),
@@ -94,7 +107,7 @@ module bje_lane (
     .width_high_shadow(width_high_shadow),
     .pred_ops_shadow(pred_ops_shadow),
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .row_count(row_count),
     .probe_count(probe_count),
     .pair_count(pair_count)
@@ -103,7 +116,7 @@ module bje_lane (
   // command input
   bje_lane_input u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .cmd_valid(cmd_valid),
     .cmd_kind(cmd_kind),
     .cmd_data(cmd_data),
@@ -132,7 +145,7 @@ module bje_lane (
   // probe queue
   bje_probe_queue u_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .clear(bist_stop),
     .command_valid(probe_command),
     .command_probe(command_row),
@@ -152,7 +165,7 @@ module bje_lane (
   // search, stream, compare and compact
   bje_probe_path u_probe_path (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .flush(bist_stop),
     .width_low(width_low),
@@ -184,7 +197,7 @@ module bje_lane (
   // result output
   bje_lane_output u_output (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .pair_valid(pair_valid),
     .pair_ready(pair_ready),
     .pair(pair),
@@ -201,7 +214,7 @@ module bje_lane (
   // memory test
   bje_mbist u_mbist (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .run(bist_run_taken),
     .error({path_bist_error, queue_bist_error}),
     .start(bist_start),

@@ -20,7 +20,10 @@ module bje_reset_sync #(
   );
 
   always_ff @(posedge clk) begin
-    pipeline <= {pipeline[PIPELINE-2:0], synchronized};
+    pipeline[0] <= synchronized;
+    for (int stage = 1; stage < PIPELINE; stage++) begin
+      pipeline[stage] <= pipeline[stage-1];
+    end
   end
 
   assign rst_n = pipeline[PIPELINE-1];

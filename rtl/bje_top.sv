@@ -34,6 +34,8 @@ module bje_top
 
   logic lane_reset_n;
   logic core_rst_n;
+  logic core_reset_delay_n;
+  logic ring_node_rst_n;
   logic ring_reset_n;
 
   // build fill
@@ -129,29 +131,36 @@ module bje_top
 
   // resets
   bje_reset_sync #(
-    .PIPELINE(2)
+    .PIPELINE(1)
   ) u_core_reset (
     .clk(clk),
     .async_rst_n(rst_n),
     .rst_n(lane_reset_n)
   );
 
-  // the top's own copy is one register later, matching the lanes' route register
+  // the top's own copy is two registers later, matching the lanes' route
+  // register and their pin register
   always_ff @(posedge clk) begin
-    core_rst_n <= lane_reset_n;
+    core_reset_delay_n <= lane_reset_n;
+    core_rst_n <= core_reset_delay_n;
   end
 
   bje_reset_sync #(
-    .PIPELINE(2)
+    .PIPELINE(1)
   ) u_ring_reset (
     .clk(ring_clk),
     .async_rst_n(ring_rst_n),
     .rst_n(ring_reset_n)
   );
 
+  // the top's ring copy is one register later, matching the lanes' pin register
+  always_ff @(posedge ring_clk) begin
+    ring_node_rst_n <= ring_reset_n;
+  end
+
   // ring pins
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!ring_node_rst_n) begin
       ring_link_valid[0] <= 1'b0;
       ring_out_valid <= 1'b0;
     end else begin
@@ -288,7 +297,7 @@ module bje_top
   // ring registers
   bje_top_registers u_registers (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
+    .ring_rst_n(ring_node_rst_n),
     .node_in_valid(ring_link_valid[LANES]),
     .node_in_data(ring_link_data[LANES]),
     .node_out_valid(node_out_valid),
