@@ -1,0 +1,96 @@
+LANE_WORK := build/lane
+LANE_VARIANT ?= base
+LANE_CONFIG := $(abspath flow/lane/config.mk)
+LANE_RTL ?= $(shell tclsh flow/lane/rtl_files.tcl bje_lane rtl)
+LANE_RESULTS = $(LANE_WORK)/results/asap7/bje_lane/$(LANE_VARIANT)
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/bje_lane/$(LANE_VARIANT)
+LANE_STAMPS = $(LANE_WORK)/stamps/$(LANE_VARIANT)
+LANE_PLACED_ODB = $(LANE_RESULTS)/3_place.odb
+LANE_ABSTRACT_DIR = $(LANE_WORK)/abstract$(if $(filter base,$(LANE_VARIANT)),,_$(LANE_VARIANT))
+LANE_ABSTRACT_LEF = $(LANE_ABSTRACT_DIR)/bje_lane.lef
+LANE_ABSTRACT_LIB_SLOW = $(LANE_ABSTRACT_DIR)/bje_lane_slow.lib
+LANE_ABSTRACT_LIB_TYP = $(LANE_ABSTRACT_DIR)/bje_lane_typ.lib
+LANE_ABSTRACT_LIB_FAST = $(LANE_ABSTRACT_DIR)/bje_lane_fast.lib
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# to it. DFFHQx4 has no scan twin, which leaves the flops on DFFHQN.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+LANE_CORES := 4
+LANE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(abspath $(LANE_WORK)) FLOW_VARIANT=$(LANE_VARIANT) \
+  NUM_CORES=$(LANE_CORES) DONT_USE_CELLS='$(LANE_DONT_USE)' VERILOG_FILES='$(abspath $(LANE_RTL))'
+
+LANE_SYNTH_INPUTS = $(LANE_RTL) flow/lane/config.mk flow/lane/rtl_files.tcl flow/sdc/bje_lane.sdc
+LANE_PLACE_INPUTS = $(LANE_STAMPS)/synth.hash flow/lane/config.mk flow/sdc/bje_lane.sdc \
+  $(wildcard flow/lane/*.tcl) $(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl place_gate.tcl)
+LANE_ABSTRACT_INPUTS = $(LANE_STAMPS)/place.hash
+
+# A stage runs again only when the content of its inputs, or the settings
+# passed to the flow, differ from its last good run.
+# $(1) stage, $(2) input files, $(3) output that must exist, $(4) commands
+define lane_stage
+	@mkdir -p $(LANE_STAMPS)
+	@hash=$$( (echo "$(LANE_VARIANT) $(LANE_DONT_USE) $(LANE_CORES) $(abspath $(LANE_RTL))"; cat $(2)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(LANE_STAMPS)/$(1).hash 2>/dev/null)" ]; then \
+	  echo "lane $(1): inputs unchanged"; \
+	else \
+	  rm -f $(LANE_STAMPS)/$(1).hash; \
+	  $(4) && echo $$hash > $(LANE_STAMPS)/$(1).hash; \
+	fi
+endef
+
+.PHONY: lane-synth lane-gate lane-place lane-abstract lane-check lane-report lane-gate-again
+
+lane-synth:
+	$(call lane_stage,synth,$(LANE_SYNTH_INPUTS),$(LANE_RESULTS)/1_synth.odb,\
+	  $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  cp $(LANE_REPORTS)/synth_stat.txt $(LANE_WORK)/synth_stat_$(LANE_VARIANT).txt && \
+	  { [ -f $(LANE_WORK)/first_synth_stat_$(LANE_VARIANT).txt ] || cp $(LANE_REPORTS)/synth_stat.txt $(LANE_WORK)/first_synth_stat_$(LANE_VARIANT).txt; })
+
+# through global placement, where the gate runs in the flow's own session
+lane-gate: lane-synth
+	$(call lane_stage,gate,$(LANE_PLACE_INPUTS),$(LANE_RESULTS)/3_3_place_gp.odb,\
+	  $(LANE_ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+lane-place: lane-gate
+	$(call lane_stage,place,$(LANE_PLACE_INPUTS),$(LANE_PLACED_ODB),\
+	  $(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  $(MAKE) --no-print-directory lane-report)
+
+lane-report:
+	@mkdir -p $(LANE_WORK)/timing
+	for stage in 3_3_place_gp 3_5_place_dp; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=report_$$stage \
+	    CORNERS=slow REPORT_ODB=$$stage.odb REPORT_SDC=$(abspath flow/sdc/bje_lane_func.sdc) \
+	    > $(LANE_WORK)/timing/$(LANE_VARIANT)_$$stage.txt 2>&1 || exit 1; \
+	done
+
+# one corner a session: with several loaded, the fast view takes the slow
+# corner's clock-to-output
+lane-abstract: lane-place
+	$(call lane_stage,abstract,$(LANE_ABSTRACT_INPUTS),$(LANE_ABSTRACT_LEF),\
+	  mkdir -p $(LANE_ABSTRACT_DIR) && \
+	  for corner in slow typ fast; do \
+	    $(LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner && \
+	    cp $(LANE_RESULTS)/bje_lane_$$corner.lib $(LANE_ABSTRACT_DIR)/ || exit 1; \
+	  done && \
+	  cp $(LANE_RESULTS)/bje_lane.lef $(LANE_ABSTRACT_DIR)/)
+
+LANE_CHECK_ODB ?= $(LANE_PLACED_ODB)
+
+lane-check: lane-place
+	$(LANE_ORFS) run RUN_SCRIPT=$(abspath scripts/check_lane_floorplan.tcl) RUN_LOG_NAME_STEM=check_lane_floorplan \
+	  CHECK_ODB=$(abspath $(LANE_CHECK_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(LANE_RESULTS)/2_1_floorplan.odb)
+
+# the gate again on a placed database, for a changed SDC or a damaged copy
+LANE_GATE_ODB ?= $(LANE_RESULTS)/3_3_place_gp.odb
+LANE_GATE_SDC ?= flow/sdc/bje_lane.sdc
+
+lane-gate-again:
+	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/place_gate.tcl) RUN_LOG_NAME_STEM=place_gate \
+	  GATE_ODB=$(abspath $(LANE_GATE_ODB)) GATE_SDC=$(abspath $(LANE_GATE_SDC))
+
+# damaged copies of the placed lane from tests/cases
+lane-case-%: lane-place
+	CASE_ODB=$(abspath $(LANE_PLACED_ODB)) CASE_OUTPUT=$(abspath $(LANE_WORK)/cases/$*.odb) \
+	  openroad -exit -no_init -no_splash tests/cases/lane_$*.tcl

@@ -1,0 +1,43 @@
+# prints the sources that a top module needs, packages first
+lassign $argv top folder
+
+set defined {}
+foreach path [lsort [glob -directory $folder *.sv]] {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  regsub -all {//[^\n]*} $text {} text
+  foreach {match kind name} [regexp -all -inline -line {^\s*(module|package)\s+(\w+)} $text] {
+    dict set defined $name [list $kind $path]
+  }
+  set words($path) [lsort -unique [regexp -all -inline {\w+} $text]]
+}
+
+set needed [list $top]
+set index 0
+while {$index < [llength $needed]} {
+  set name [lindex $needed $index]
+  incr index
+  if {![dict exists $defined $name]} {
+    puts stderr "no source defines $name"
+    exit 1
+  }
+  lassign [dict get $defined $name] kind path
+  foreach word $words($path) {
+    if {[dict exists $defined $word] && $word ni $needed} {
+      lappend needed $word
+    }
+  }
+}
+
+set packages {}
+set modules {}
+foreach name $needed {
+  lassign [dict get $defined $name] kind path
+  if {$kind eq "package"} {
+    lappend packages $path
+  } else {
+    lappend modules $path
+  }
+}
+puts [join [concat [lsort -unique $packages] [lsort -unique $modules]] " "]

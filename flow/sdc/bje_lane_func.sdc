@@ -1,0 +1,2 @@
+set lane_mode func
+source flow/sdc/bje_lane.sdc

@@ -1,0 +1,2 @@
+set lane_mode shift
+source flow/sdc/bje_lane.sdc
