@@ -147,13 +147,6 @@ package bje_model_pkg;
       return stored[lane * LANE_ROWS + row];
     endfunction
 
-    function int lane_of_id(logic [31:0] id);
-      if (!position_of_id.exists(id)) begin
-        return -1;
-      end
-      return position_of_id[id] / LANE_ROWS;
-    endfunction
-
     function int position(logic [31:0] id);
       if (!position_of_id.exists(id)) begin
         return -1;

@@ -132,10 +132,8 @@ module bje_tb;
   int core_high_edges = 0;
   bit build_fire = 1'b0;
   bit probe_fire = 1'b0;
-  bit result_fire = 1'b0;
   int ready_percent = 100;
   longint first_build_cycle = -1;
-  longint first_probe_cycle = -1;
 
   // workload window
   bit window_armed = 1'b0;
@@ -170,7 +168,6 @@ module bje_tb;
     cycle = cycle + 1;
     build_fire <= s_build_tvalid && s_build_tready;
     probe_fire <= s_probe_tvalid && s_probe_tready;
-    result_fire <= m_result_tvalid && m_result_tready;
 
     // no transfer while the core clock domain is in reset
     if (!rst_n) begin
@@ -197,9 +194,6 @@ module bje_tb;
       end
 
       if (s_probe_tvalid && s_probe_tready) begin
-        if (first_probe_cycle < 0) begin
-          first_probe_cycle = cycle;
-        end
         if (window_armed) begin
           if (window_probes == 512) begin
             window_open_cycle = cycle;
@@ -350,9 +344,7 @@ module bje_tb;
   logic [31:0] ring_results[int];
   int ring_sent = 0;
   int ring_returned = 0;
-  int ring_short = 0;
   logic [7:0] ring_collect[$];
-  longint ring_return_cycle = 0;
   bit ring_tolerant = 1'b0;
 
   always @(posedge ring_clk) begin
@@ -375,9 +367,7 @@ module bje_tb;
       if (ring_out_valid) begin
         ring_collect.push_back(ring_out_data);
       end else if (ring_collect.size() > 0) begin
-        if (ring_collect.size() < RING_FRAME_BYTES) begin
-          ring_short++;
-        end else begin
+        if (ring_collect.size() >= RING_FRAME_BYTES) begin
           take_ring_frame();
         end
         ring_collect.delete();
@@ -406,7 +396,6 @@ module bje_tb;
     end
     ring_results[sent.number] = data;
     ring_returned = sent.number + 1;
-    ring_return_cycle = cycle;
   endfunction
 
   // sends a frame of length bytes (six is a whole frame) and returns its number
@@ -488,15 +477,12 @@ module bje_tb;
 
   // configuration through the ring
 
-  config_t shadow = '0;
-
   task automatic write_shadows(config_t setting);
     int number;
     ring_send(RING_BROADCAST, 1'b1, REG_WIDTH_LOW, setting.width_low, RING_FRAME_BYTES, number);
     ring_send(RING_BROADCAST, 1'b1, REG_WIDTH_HIGH, setting.width_high, RING_FRAME_BYTES, number);
     ring_send(RING_BROADCAST, 1'b1, REG_PRED_OPS, pred_ops_word(setting), RING_FRAME_BYTES, number);
     ring_wait(number);
-    shadow = setting;
   endtask
 
   task automatic request_apply();
@@ -624,6 +610,39 @@ module bje_tb;
     tap_shift(bits, data_in, data_out, 1'b1);
   endtask
 
+  // a scan that rests in Pause after bit pause_at - 1, and leaves Capture at once when bits is 0
+  task automatic tap_paused_scan(bit instruction, int bits, int pause_at, input logic [127:0] data_in,
+                                 output logic [127:0] data_out);
+    bit value;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, value);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, value);
+    end
+    tap_step(1'b0, 1'b0, value);
+    if (bits == 0) begin
+      tap_step(1'b1, 1'b0, value);
+      tap_step(1'b1, 1'b0, value);
+      tap_step(1'b0, 1'b0, value);
+      return;
+    end
+    tap_step(1'b0, 1'b0, value);
+    for (int index = 0; index < bits; index++) begin
+      tap_step(index == pause_at - 1 || index == bits - 1, data_in[index], value);
+      data_out[index] = value;
+      if (index == pause_at - 1) begin
+        tap_step(1'b0, 1'b0, value);
+        tap_step(1'b0, 1'b0, value);
+        tap_step(1'b1, 1'b0, value);
+        if (index != bits - 1) begin
+          tap_step(1'b0, 1'b0, value);
+        end
+      end
+    end
+    tap_step(1'b1, 1'b0, value);
+    tap_step(1'b0, 1'b0, value);
+  endtask
+
   task automatic check_idcode(string what);
     logic [127:0] captured;
     tap_data(32, '0, captured);
@@ -730,7 +749,6 @@ module bje_tb;
     ring_expected.delete();
     ring_collect.delete();
     ring_returned = ring_sent;
-    shadow = '0;
     ring_watch = 1'b1;
   endfunction
 
@@ -771,8 +789,6 @@ module bje_tb;
 
   // stimulus
 
-  int build_serial = 0;
-
   function automatic logic [31:0] row_id(int index);
     return {stimulus.next()[31:20], 20'(index)};
   endfunction
@@ -787,7 +803,6 @@ module bje_tb;
     logic [32:0] key;
     rows.delete();
     key = {1'b0, start};
-    build_serial++;
     for (int index = 0; index < count; index++) begin
       if (index > 0 && !stimulus.percent(repeat_percent)) begin
         key = key + 33'(stimulus.range(1, step));
@@ -1050,7 +1065,6 @@ module bje_tb;
     ring_expect(8'(TOP_RING_HOP), REG_WIDTH_HIGH, 32'd0, "WIDTH_HIGH after ring_rst_n");
     ring_expect(8'd0, REG_PRED_OPS, 32'd0, "PRED_OPS after ring_rst_n");
     ring_expect(8'(TOP_RING_HOP), REG_APPLY, 32'd0, "APPLY after ring_rst_n");
-    shadow.width_low = first;
   endtask
 
   realtime clk_fall = 0;
@@ -1196,6 +1210,20 @@ module bje_tb;
     configure(second);
     random_probes(rows, 80, 20, probes);
     run_probes(probes, "after ring_rst_n");
+
+    // an apply waiting behind held results is dropped by ring_rst_n
+    random_probes(rows, 60, 20, probes);
+    ready_percent = 0;
+    send_probes(probes);
+    write_shadows(first);
+    request_apply();
+    ring_expect(8'(TOP_RING_HOP), REG_APPLY, 32'd1, "APPLY while the apply waits");
+    ring_reset_pulse(8);
+    ring_expect(8'(TOP_RING_HOP), REG_APPLY, 32'd0, "APPLY after ring_rst_n dropped it");
+    ready_percent = 70;
+    wait_packet(20000, "join ahead of a dropped apply");
+    random_probes(rows, 80, 20, probes);
+    run_probes(probes, "after a dropped apply");
 
     // trst_n alone in mid-scan, then IDCODE from the first tck cycle
     random_probes(rows, 300, 20, probes);
@@ -1419,7 +1447,7 @@ module bje_tb;
     tck_stretch = 0.61 * clk_period;
     small_join("build for the snapshots");
     sweep_snapshot(1'b0, phase, span + 10, 2);
-    sweep_snapshot(1'b1, apply_cycles - 40 + 2 * phase, apply_cycles + 30, 4);
+    sweep_snapshot(1'b1, apply_cycles - 40 + phase, apply_cycles + 30, 2);
     sweep_bist_start(0, 4 + phase, 30, 2);
     sweep_bist_start(1, 4 + phase, 30, 2);
     sweep_bist_start(2, 9 + phase, 19, 5);
@@ -1638,6 +1666,25 @@ module bje_tb;
     tap_instruction(IR_MBIST_STATUS);
     tap_logic_reset();
     check_idcode("after five tms cycles high");
+
+    // scans that rest in Pause, and an instruction update straight from Capture
+    tap_paused_scan(1'b0, 32, 13, '0, captured);
+    if (captured[31:0] !== IDCODE) begin
+      report_error($sformatf("cycle %0d: IDCODE with a pause read %h", cycle, captured[31:0]));
+    end
+    tap_paused_scan(1'b1, TAP_IR_BITS, 2, 128'(IR_BYPASS), captured);
+    if (captured[3:0] !== 4'b0001) begin
+      report_error($sformatf("cycle %0d: instruction register with a pause captured %b", cycle, captured[3:0]));
+    end
+    tap_paused_scan(1'b0, 8, 8, 128'h0000_005a, captured);
+    if (captured[7:0] !== 8'hb4) begin
+      report_error($sformatf("cycle %0d: BYPASS with a pause at the end shifted out %h, expected b4", cycle, captured[7:0]));
+    end
+    tap_paused_scan(1'b0, 0, 0, '0, captured);
+    tap_paused_scan(1'b1, 0, 0, '0, captured);
+    check_idcode("instruction updated from Capture-IR");
+    tap_paused_scan(1'b1, TAP_IR_BITS, TAP_IR_BITS, 128'(IR_IDCODE), captured);
+    check_idcode("instruction loaded with a pause at the end");
     bist_read(status);
     expect_bist(status, 1'b0, 1'b0, '0, "after reset");
 
@@ -1660,6 +1707,28 @@ module bje_tb;
     sorted_rows(700, 32'd5, 5, 25, rows);
     random_probes(rows, 60, 16, probes);
     run_join(rows, probes, "join after an aborted run");
+
+    // a start withdrawn while it waits for the result packet starts no run
+    random_probes(rows, 60, 16, probes);
+    ready_percent = 0;
+    send_probes(probes);
+    bist_start(update_cycle);
+    wait_cycles(200);
+    bist_stop();
+    ready_percent = 100;
+    wait_packet(20000, "join ahead of a withdrawn start");
+    first_build_cycle = -1;
+    sorted_rows(300, 32'd9, 5, 25, rows);
+    random_probes(rows, 40, 16, probes);
+    run_join(rows, probes, "join after a withdrawn start");
+    if (first_build_cycle - scoreboard.last_result_cycle > 1000) begin
+      report_error($sformatf("cycle %0d: build waited %0d cycles after a withdrawn BIST start", cycle,
+                             first_build_cycle - scoreboard.last_result_cycle));
+    end
+    bist_read(status);
+    if (status[STATUS_ABORTED] !== 1'b1 || status[STATUS_BUSY] !== 1'b0 || status[STATUS_DONE] !== 1'b0) begin
+      report_error($sformatf("cycle %0d: a withdrawn start changed the status to %h", cycle, status));
+    end
 
     // stuck read bits in the macro models
     bje_macro_fault_pkg::fault_module = "fakeram7_256x32";
@@ -1704,7 +1773,6 @@ module bje_tb;
     ready_percent = 100;
 
     // full build of distinct keys, four rows in each band
-    build_serial++;
     for (int index = 0; index < ENGINE_ROWS; index++) begin
       rows.push_back(make_row(32'(16 * index + 3), row_id(index), stimulus.range(0, 15), stimulus.range(0, 15)));
     end
@@ -1763,7 +1831,6 @@ module bje_tb;
 
     // a shorter build on the same keys leaves stale rows past every count
     rows.delete();
-    build_serial++;
     for (int index = 0; index < 4002; index++) begin
       rows.push_back(make_row(32'(16 * index + 3), row_id(index), stimulus.range(0, 15), stimulus.range(0, 15)));
     end

@@ -132,14 +132,12 @@ package bje_tb_pkg;
     int last_setting;
     int setting_use[int];
     longint last_result_cycle;
-    bit hold_builds;
     string step_name;
 
     function new();
       model = new();
       candidates.push_back('0);
       switch_allowed = 1'b0;
-      hold_builds = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         latency_checks[lane] = 0;
         latency_worst[lane] = 0;
@@ -207,9 +205,6 @@ package bje_tb_pkg;
       if (!model.build_open) begin
         if (packet_open) begin
           report_error($sformatf("cycle %0d: first build row accepted while a probe packet is open", cycle));
-        end
-        if (hold_builds) begin
-          report_error($sformatf("cycle %0d: build row accepted while BIST holds the streams off", cycle));
         end
         model.start_build();
       end
