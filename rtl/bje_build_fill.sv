@@ -92,15 +92,21 @@ module bje_build_fill
     if (!rst_n) begin
       stored <= '0;
       last_key <= '0;
-      first_key <= '0;
     end else if (bist_clear) begin
       stored <= '0;
     end else if (keep) begin
       stored <= stored_base + 1'b1;
       last_key <= port_row.key;
-      if (stored_base[OFFSET_BITS-1:0] == '0) begin
-        first_key[lane] <= port_row.key;
-      end
+    end
+  end
+
+  // an unsorted row may write the first key, because the next stored row of the lane
+  // overwrites it and an empty lane's first key is never used
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_key <= '0;
+    end else if (port_valid && !full && stored_base[OFFSET_BITS-1:0] == '0) begin
+      first_key[lane] <= port_row.key;
     end
   end
 

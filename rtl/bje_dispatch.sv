@@ -17,6 +17,7 @@ module bje_dispatch
   input  logic continue_allow,
 
   // lane ranges
+  input  logic range_change,
   input  logic [KEY_BITS-1:0] width_low,
   input  logic [KEY_BITS-1:0] width_high,
   input  logic [LANES-1:0][KEY_BITS-1:0] first_key,
@@ -38,9 +39,12 @@ module bje_dispatch
 );
 
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH) + 1;
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int HALF = KEY_BITS / 2;
 
   logic transfer;
   logic open_next;
+  logic counted;
 
   logic main_valid;
   row_t main_row;
@@ -49,10 +53,25 @@ module bje_dispatch
   logic main_free;
   logic skid_valid_next;
 
-  logic [LANES-1:0][KEY_BITS-1:0] next_key;
-  logic [LANES-1:0][KEY_BITS:0] lower_sum;
-  logic [LANES-1:0][KEY_BITS:0] upper_sum;
+  logic [LANE_BITS-1:0] sweep_lane;
+  logic [$clog2(LANES+1)-1:0] settle_count;
+  logic sweeping;
+  logic ranges_ready;
+  logic operand_valid;
+  logic [LANE_BITS-1:0] operand_lane;
+  logic [KEY_BITS-1:0] operand_first;
+  logic [KEY_BITS-1:0] operand_next;
+  logic half_valid;
+  logic [LANE_BITS-1:0] half_lane;
+  logic [HALF:0] lower_half;
+  logic [HALF:0] upper_half;
+  logic [HALF-1:0] first_high;
+  logic [HALF-1:0] next_high;
+  logic [HALF:0] lower_top;
+  logic [HALF:0] upper_top;
   logic [LANES-1:0][KEY_BITS-1:0] lower_limit;
+  logic [LANES-1:0] lower_open;
+  logic [LANES-1:0] upper_open;
   logic [LANES-1:0][KEY_BITS-1:0] upper_limit;
   logic [LANES-1:0] touch;
 
@@ -83,9 +102,9 @@ module bje_dispatch
       if (skid_valid_next) begin
         s_probe_tready <= 1'b0;
       end else if (open_next) begin
-        s_probe_tready <= continue_allow;
+        s_probe_tready <= continue_allow && ranges_ready;
       end else begin
-        s_probe_tready <= start_allow && !transfer && s_probe_tvalid && !s_build_tvalid && !s_build_tready;
+        s_probe_tready <= start_allow && ranges_ready && !transfer && s_probe_tvalid && !s_build_tvalid && !s_build_tready;
       end
       probe_open <= open_next;
       main_valid <= main_free ? (skid_valid || transfer) : 1'b1;
@@ -93,52 +112,95 @@ module bje_dispatch
     end
   end
 
+  // both registers load whenever they are free, so that no pin reaches their enables
   always_ff @(posedge clk) begin
     if (main_free) begin
-      if (skid_valid) begin
-        main_row <= skid_row;
-      end else if (transfer) begin
-        main_row <= s_probe_tdata;
-      end
+      main_row <= skid_valid ? skid_row : s_probe_tdata;
     end
-    if (transfer && (skid_valid || !main_free)) begin
+    if (!skid_valid || main_free) begin
       skid_row <= s_probe_tdata;
     end
   end
 
   assign last_accepted = transfer && s_probe_tlast;
 
+  // the count follows one cycle behind the port, to keep the pins off its carry chain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      counted <= 1'b0;
       probe_count <= '0;
-    end else if (transfer) begin
-      probe_count <= probe_count + 1'b1;
+    end else begin
+      counted <= transfer;
+      if (counted) begin
+        probe_count <= probe_count + 1'b1;
+      end
     end
   end
 
   // key range of every lane, widened by the band and saturated
-  always_comb begin
-    for (int i = 0; i < LANES - 1; i++) begin
-      next_key[i] = lane_nonempty[i + 1] ? first_key[i + 1] : '1;
-    end
-    next_key[LANES-1] = '1;
-    for (int i = 0; i < LANES; i++) begin
-      lower_sum[i] = {1'b0, first_key[i]} - {1'b0, width_high};
-      upper_sum[i] = {1'b0, next_key[i]} + {1'b0, width_low};
+  // the ranges change only with a build or an apply, so one adder sweeps the lanes in halves
+  // of 16 bits, and probes wait until a whole sweep has followed the last change
+  assign sweeping = range_change || settle_count != '0;
+  assign ranges_ready = !sweeping && !operand_valid && !half_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+      sweep_lane <= '0;
+      operand_valid <= 1'b0;
+      half_valid <= 1'b0;
+    end else begin
+      if (range_change) begin
+        settle_count <= ($clog2(LANES+1))'(LANES);
+      end else if (settle_count != '0) begin
+        settle_count <= settle_count - 1'b1;
+      end
+      sweep_lane <= sweep_lane + 1'b1;
+      operand_valid <= sweeping;
+      half_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      lower_limit[i] <= lower_sum[i][KEY_BITS] ? '0 : lower_sum[i][KEY_BITS-1:0];
-      upper_limit[i] <= upper_sum[i][KEY_BITS] ? '1 : upper_sum[i][KEY_BITS-1:0];
+    if (sweeping) begin
+      operand_lane <= sweep_lane;
+      operand_first <= first_key[sweep_lane];
+      if (sweep_lane != LANE_BITS'(LANES - 1) && lane_nonempty[sweep_lane + 1'b1]) begin
+        operand_next <= first_key[sweep_lane + 1'b1];
+      end else begin
+        operand_next <= '1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      half_lane <= operand_lane;
+      lower_half <= {1'b0, operand_first[HALF-1:0]} - {1'b0, width_high[HALF-1:0]};
+      upper_half <= {1'b0, operand_next[HALF-1:0]} + {1'b0, width_low[HALF-1:0]};
+      first_high <= operand_first[KEY_BITS-1:HALF];
+      next_high <= operand_next[KEY_BITS-1:HALF];
+    end
+  end
+
+  assign lower_top = {1'b0, first_high} - {1'b0, width_high[KEY_BITS-1:HALF]} - (HALF + 1)'(lower_half[HALF]);
+  assign upper_top = {1'b0, next_high} + {1'b0, width_low[KEY_BITS-1:HALF]} + (HALF + 1)'(upper_half[HALF]);
+
+  // a saturated end is kept as a flag beside the raw sum
+  always_ff @(posedge clk) begin
+    if (half_valid) begin
+      lower_limit[half_lane] <= {lower_top[HALF-1:0], lower_half[HALF-1:0]};
+      upper_limit[half_lane] <= {upper_top[HALF-1:0], upper_half[HALF-1:0]};
+      lower_open[half_lane] <= lower_top[HALF];
+      upper_open[half_lane] <= upper_top[HALF];
     end
   end
 
   // lane select
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      touch[i] = lane_nonempty[i] && (main_row.key >= lower_limit[i]) && (main_row.key <= upper_limit[i]);
+      touch[i] = lane_nonempty[i] && (lower_open[i] || main_row.key >= lower_limit[i])
+                 && (upper_open[i] || main_row.key <= upper_limit[i]);
     end
   end
 

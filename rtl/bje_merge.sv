@@ -56,6 +56,7 @@ module bje_merge
   logic skid_valid_next;
   logic transfer;
   logic [2:0] output_count;
+  logic [2:0] sent_count;
 
   // ahead[i][j] is set when lane j comes before lane i, counting from the leading lane
   function automatic logic [LANES-1:0][LANES-1:0] order_masks(input logic [LANES-1:0] leader);
@@ -153,18 +154,14 @@ module bje_merge
     end
   end
 
+  // the skid register follows the beat while it is empty, so that tready reaches only the output register
   always_ff @(posedge clk) begin
     if (output_free) begin
-      if (skid_valid) begin
-        output_data <= skid_data;
-        output_keep <= skid_keep;
-        output_last <= skid_last;
-      end else if (push) begin
-        output_data <= beat_data;
-        output_keep <= beat_keep;
-        output_last <= beat_last;
-      end
-    end else if (push) begin
+      output_data <= skid_valid ? skid_data : beat_data;
+      output_keep <= skid_valid ? skid_keep : beat_keep;
+      output_last <= skid_valid ? skid_last : beat_last;
+    end
+    if (!skid_valid) begin
       skid_data <= beat_data;
       skid_keep <= beat_keep;
       skid_last <= beat_last;
@@ -193,11 +190,14 @@ module bje_merge
     end
   end
 
+  // the count follows one cycle behind the port, to keep the pins off its carry chain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sent_count <= '0;
       pair_count <= '0;
-    end else if (transfer) begin
-      pair_count <= pair_count + 32'(output_count);
+    end else begin
+      sent_count <= transfer ? output_count : '0;
+      pair_count <= pair_count + 32'(sent_count);
     end
   end
 

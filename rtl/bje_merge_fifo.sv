@@ -11,36 +11,39 @@ module bje_merge_fifo
   output logic credit
 );
 
-  localparam int INDEX_BITS = $clog2(RESULT_CREDITS);
+  localparam int FILL_BITS = $clog2(RESULT_CREDITS) + 1;
 
   logic [RESULT_CREDITS-1:0][PAIR_BITS-1:0] storage;
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS:0] fill;
-  logic [INDEX_BITS:0] fill_next;
+  logic [RESULT_CREDITS-1:0] write_slot;
+  logic [RESULT_CREDITS-1:0] read_slot;
+  logic [FILL_BITS-1:0] fill;
+  logic [FILL_BITS-1:0] fill_next;
 
   // the lane holds back a pair until it has a credit, so the storage never overflows
   always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_index] <= push_pair;
+    for (int i = 0; i < RESULT_CREDITS; i++) begin
+      if (push && write_slot[i]) begin
+        storage[i] <= push_pair;
+      end
     end
   end
 
-  assign fill_next = fill + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);
+  assign fill_next = fill + FILL_BITS'(push) - FILL_BITS'(pop);
 
+  // one-hot slot pointers keep the head multiplexer flat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
+      write_slot <= RESULT_CREDITS'(1);
+      read_slot <= RESULT_CREDITS'(1);
       fill <= '0;
       ready <= 1'b0;
       credit <= 1'b0;
     end else begin
       if (push) begin
-        write_index <= write_index + 1'b1;
+        write_slot <= {write_slot[RESULT_CREDITS-2:0], write_slot[RESULT_CREDITS-1]};
       end
       if (pop) begin
-        read_index <= read_index + 1'b1;
+        read_slot <= {read_slot[RESULT_CREDITS-2:0], read_slot[RESULT_CREDITS-1]};
       end
       fill <= fill_next;
       ready <= fill_next != '0;
@@ -48,6 +51,11 @@ module bje_merge_fifo
     end
   end
 
-  assign head = storage[read_index];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < RESULT_CREDITS; i++) begin
+      head = head | (storage[i] & {PAIR_BITS{read_slot[i]}});
+    end
+  end
 
 endmodule

@@ -210,6 +210,7 @@ module bje_top
     .s_build_tready(s_build_tready),
     .start_allow(probe_start_allow),
     .continue_allow(probe_continue_allow),
+    .range_change(build_busy || working_load || bist_run_start),
     .width_low(width_low),
     .width_high(width_high),
     .first_key(first_key),
