@@ -1,0 +1,2 @@
+set top_mode func
+source flow/sdc/bje_top.sdc

@@ -1,0 +1,2 @@
+set top_mode shift
+source flow/sdc/bje_top.sdc

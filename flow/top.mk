@@ -1,0 +1,108 @@
+TOP_FLOW := build/top_flow
+TOP_RESULTS := $(TOP_FLOW)/results/asap7/bje_top/base
+TOP_LOGS := $(TOP_FLOW)/logs/asap7/bje_top/base
+TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_CORES := 4
+
+# inputs, which a bring-up run can replace on the command line
+ifeq ($(origin TOP_VERILOG_FILES),undefined)
+TOP_VERILOG_FILES := $(shell tclsh flow/top/rtl_files.tcl bje_top rtl bje_lane)
+endif
+TOP_LANE_LEF ?= $(LANE_ABSTRACT_LEF)
+TOP_LANE_LIB_SLOW ?= $(LANE_ABSTRACT_LIB_SLOW)
+TOP_LANE_LIB_FAST ?= $(LANE_ABSTRACT_LIB_FAST)
+
+# the platform sets DONT_USE_CELLS with '=', so only the command line can extend it
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP_FLOW) NUM_CORES=$(TOP_CORES) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' \
+	TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
+
+TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_LANE_LIB_SLOW) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
+TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flow/top/config.mk \
+	flow/sdc/bje_top.sdc $(wildcard flow/top/*.tcl) $(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl)
+TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
+
+.PHONY: top-synth top-gate top-place top-check top-bumps top-gate-again top-check-again top-check-cases FORCE
+
+top-synth: $(TOP_FLOW)/synth.done
+top-gate: $(TOP_FLOW)/global.done
+top-place: $(TOP_FLOW)/place.done
+top-check: $(TOP_FLOW)/check.done
+
+# A summary changes only with the content of its inputs and settings, so a
+# stage reruns on an edit and not on a touch.
+define top_summary
+	@mkdir -p $(@D)
+	@$(foreach file,$(2),test -f $(file) || { echo "$@: $(file) is missing"; exit 1; };) true
+	@{ echo '$(1)'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(TOP_FLOW)/synth.sum: FORCE
+	@test -n '$(TOP_VERILOG_FILES)' || { echo '$@: no sources for bje_top'; exit 1; }
+	@test -n '$(TOP_LANE_LIB_SLOW)' || { echo '$@: no lane Liberty'; exit 1; }
+	$(call top_summary,$(TOP_DONT_USE) $(TOP_VERILOG_FILES),$(TOP_SYNTH_INPUTS))
+
+$(TOP_FLOW)/place.sum: FORCE
+	@test -n '$(TOP_LANE_LEF)' || { echo '$@: no lane LEF'; exit 1; }
+	@test -n '$(TOP_LANE_LIB_FAST)' || { echo '$@: no fast lane Liberty'; exit 1; }
+	$(call top_summary,$(TOP_LANE_LEF),$(TOP_PLACE_INPUTS))
+
+$(TOP_FLOW)/check.sum: FORCE
+	$(call top_summary,check,$(TOP_CHECK_INPUTS))
+
+$(TOP_FLOW)/synth.done: $(TOP_FLOW)/synth.sum
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	touch $@
+
+# floorplan and global placement, which ends in the gate
+$(TOP_FLOW)/global.done: $(TOP_FLOW)/place.sum $(TOP_FLOW)/synth.done
+	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP_FLOW)/place.done: $(TOP_FLOW)/global.done
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(TOP_FLOW)/check.done: $(TOP_FLOW)/check.sum $(TOP_FLOW)/place.done
+	$(TOP_ORFS) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
+		CHECK_ODB=$(TOP_PLACED_ODB)
+	touch $@
+
+# the bumps as sign-off power sources, for the [power] table of signoff/bje_top.toml
+top-bumps: $(TOP_FLOW)/place.done
+	BUMPS_ODB=$(TOP_PLACED_ODB) BUMPS_OUTPUT=$(TOP_FLOW)/power_sources.toml \
+		openroad -exit -no_init -no_splash flow/top/bumps.tcl
+
+FORCE:
+
+# the gate again on a placed database, for another SDC or a damaged copy
+TOP_GATE_ODB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+TOP_GATE_SDC ?= flow/sdc/bje_top.sdc
+
+top-gate-again:
+	$(TOP_ORFS) run RUN_SCRIPT=flow/top/gate.tcl RUN_LOG_NAME_STEM=gate_again \
+		GATE_ODB=$(TOP_GATE_ODB) TOP_SDC=$(TOP_GATE_SDC)
+
+# the floorplan check again, on any database
+TOP_CHECK_ODB ?= $(TOP_PLACED_ODB)
+
+top-check-again:
+	$(TOP_ORFS) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_again \
+		CHECK_ODB=$(TOP_CHECK_ODB)
+
+# damaged copies of the placed top from tests/cases
+top-case-%: $(TOP_FLOW)/place.done
+	CASE_ODB=$(TOP_PLACED_ODB) CASE_OUTPUT=$(TOP_FLOW)/cases/$*.odb \
+		openroad -exit -no_init -no_splash tests/cases/top_$*.tcl
+
+# the gate and the floorplan check must reject the damaged inputs
+top-check-cases: $(TOP_FLOW)/place.done top-case-floorplan_damaged
+	! $(MAKE) --no-print-directory top-gate-again TOP_GATE_SDC=tests/cases/top_unmatched_port.sdc
+	! $(MAKE) --no-print-directory top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/floorplan_damaged.odb
