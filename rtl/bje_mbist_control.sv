@@ -41,6 +41,8 @@ module bje_mbist_control
   logic start_seen;
   logic start_rise;
   logic all_done;
+  logic [LANES-1:0] lane_done_taken;
+  logic [LANES-1:0][LANE_MACROS-1:0] lane_fail_taken;
   logic stop;
   logic [$clog2(SETTLE_CYCLES)-1:0] settle_count;
 
@@ -62,8 +64,21 @@ module bje_mbist_control
     end
   end
 
+  // the lanes' status crosses the die from the route registers, so it is taken into the hub first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_done_taken <= '0;
+    end else begin
+      lane_done_taken <= lane_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_fail_taken <= lane_fail;
+  end
+
   assign start_rise = start_sync && !start_seen;
-  assign all_done = lane_done == '1;
+  assign all_done = lane_done_taken == '1;
   assign run_start = state == STATE_WAIT && start_sync && grant;
   assign stop = state == STATE_RUN && (!start_sync || all_done);
   assign credit_reset = stop;
@@ -126,7 +141,7 @@ module bje_mbist_control
   // the TAP reads the fail bits only while done is set, so they need no reset
   always_ff @(posedge clk) begin
     if (stop && start_sync) begin
-      fail <= lane_fail;
+      fail <= lane_fail_taken;
     end
   end
 

@@ -180,7 +180,15 @@ module bje_merge
 
   // packet end and counters
   assign last_sent = transfer && output_last;
-  assign merge_empty = (ready == '0) && (res_valid == '0);
+  // registered, because res_valid comes from the route registers at the lanes; the lanes report done
+  // only after their last pair has passed the route register, so the extra cycle hides no pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_empty <= 1'b1;
+    end else begin
+      merge_empty <= (ready == '0) && (res_valid == '0);
+    end
+  end
   assign output_empty = !output_valid && !skid_valid;
 
   always_comb begin

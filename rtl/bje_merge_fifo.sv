@@ -17,7 +17,8 @@ module bje_merge_fifo
   logic [RESULT_CREDITS-1:0] write_slot;
   logic [RESULT_CREDITS-1:0] read_slot;
   logic [FILL_BITS-1:0] fill;
-  logic [FILL_BITS-1:0] fill_next;
+  logic [FILL_BITS-1:0] fill_kept;
+  logic [FILL_BITS-1:0] fill_popped;
 
   // the lane holds back a pair until it has a credit, so the storage never overflows
   always_ff @(posedge clk) begin
@@ -28,7 +29,9 @@ module bje_merge_fifo
     end
   end
 
-  assign fill_next = fill + FILL_BITS'(push) - FILL_BITS'(pop);
+  // both outcomes are ready before pop, which comes late from the lane choice
+  assign fill_kept = fill + FILL_BITS'(push);
+  assign fill_popped = fill_kept - FILL_BITS'(1);
 
   // one-hot slot pointers keep the head multiplexer flat
   always_ff @(posedge clk) begin
@@ -45,8 +48,8 @@ module bje_merge_fifo
       if (pop) begin
         read_slot <= {read_slot[RESULT_CREDITS-2:0], read_slot[RESULT_CREDITS-1]};
       end
-      fill <= fill_next;
-      ready <= fill_next != '0;
+      fill <= pop ? fill_popped : fill_kept;
+      ready <= pop ? (fill_popped != '0) : (fill_kept != '0);
       credit <= pop;
     end
   end
