@@ -2,7 +2,7 @@ include = "signoff/bje_lane.limits.toml"
 design = "designs/bje_lane.json"
 
 [files]
-synth = "build/lane/results/asap7/bje_lane/base/1_synth.v"
+synth = "build/lane/results/asap7/bje_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/bje_lane/base/6_final.odb"
 gds = "build/lane/results/asap7/bje_lane/base/6_final.gds"
 

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with the
+sign-off derates and uncertainty; hold before the clock tree is with ideal
+clocks. Area is the placed cell, tap and macro area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - lane-place-1
+     - detailed placement
+     - +1.1
+     - 0
+     - not judged
+     - not routed
+     - not run
+     - 9,385
+   * - lane-place-2
+     - detailed placement
+     - +103.1
+     - 0
+     - -2.0 (ideal clocks)
+     - not routed
+     - not run
+     - 9,385
+   * - top-place-1
+     - detailed placement
+     - -101.0
+     - -4.7
+     - not judged
+     - not routed
+     - not run
+     - see record
