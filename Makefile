@@ -8,6 +8,9 @@ SIGNOFF_CORES ?= 8
 -include flow/lane.mk
 -include flow/top.mk
 
+# the top is synthesized and placed against the lane's abstract
+$(TOP_FLOW)/synth.sum $(TOP_FLOW)/place.sum: | lane-abstract
+
 .PHONY: all bench early lane-early top-early lane-gate-cases top-check-cases lock
 
 all: lane-abstract top-place
@@ -24,8 +27,8 @@ bench:
 lane-early: lane-place
 	$(SIGNOFF) run signoff/bje_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_PLACED_ODB) --out $(BUILD)/signoff/bje_lane.early
 
-top-early: top-synth
-	$(SIGNOFF) run signoff/bje_top.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH_NETLIST) --out $(BUILD)/signoff/bje_top.early
+top-early: lane-abstract top-place
+	$(SIGNOFF) run signoff/bje_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED_ODB) --out $(BUILD)/signoff/bje_top.early
 
 early: lane-early top-early
 
