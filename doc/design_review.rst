@@ -27,15 +27,17 @@ added here.
      - serious
      - West-edge macros are mirrored (MY) and east-edge macros stay R0, so
        the pins face the middle of the lane.
-     - Floorplan check in CI (macro orientation against pin side). Lane and
-       top placement runs, planned.
+     - Floorplan check in CI (macro orientation against pin side), which
+       rejects a lane with one east bank mirrored. Runs lane-place-2 and
+       top-place-1.
    * - 2
      - A long edge of the lane stacks 2 x 84 + 42 + 28 + 33.6 = 271.6 um of
        macros, about 284 um with halos, in a lane planned 261 um tall.
      - serious
      - The lane becomes about 78 x 284 um at the same area, and ``S`` about
-       600 um. Both are redone from the first synthesis.
-     - Floorplan check in CI. Lane and top placement runs, planned.
+       600 um. Both are redone from the first synthesis: the lane is 62.2 x
+       287.3 um and ``S`` is 607.5 um.
+     - Floorplan check in CI. Runs lane-place-1 and top-place-1.
    * - 3
      - A band whose low end equals the first key of a group starts one
        group early under the first-group rule. With distinct keys about one
