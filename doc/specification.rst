@@ -469,9 +469,12 @@ signal pins are on the south edge on M5. The lane routes on M1 to M6.
    * - Total, on 78 um of M5 (1,625 tracks at 48 nm)
      - 238
 
-The lane shape is redone from the first synthesis. Another shape can be
-chosen if it packs the L tighter with the pins still on one horizontal
-edge.
+The first synthesis gave 14,655 cells in 1,648 um2 (0.11 um2 a cell), far
+less logic than the 24,000 cells assumed above. At 54% utilization the lane
+then needs only 9,000 / 0.54 = 16,660 um2, and with the macro stacks fixing
+the height at 285.12 um of core (a whole number of 0.27 um rows above 284),
+the core is 60.48 um wide and the die 62.208 x 287.28 um. That leaves about
+24 um between the bank columns for the streamer and the comparator array.
 
 L outline
 ^^^^^^^^^
@@ -521,6 +524,13 @@ of width and 12 + 284 = 296 um of height within its 300 um. The L covers
      - 300 to 600
      - 300 to 600
      - Not part of this block
+
+With the narrower lane from the first synthesis the outline keeps its
+plan: ``S`` is 2 x (16.2 + 287.28 + 0.27) = 607.5 um, set by the heights, and
+the lanes stand 11.664 um apart with an 11.88 um channel. Lanes 3 to 7 then
+take 5 x 62.208 + 4 x 11.664 = 357.7 um east of the hub, which leaves a
+column of about 88 um east of lane 7 free for the top's logic and
+decoupling capacitance.
 
 All eight lanes have their pins on the south edge, so all instances are
 placed R0. Gaps between lanes are 12 um. The top routes on M1 to M7, and
