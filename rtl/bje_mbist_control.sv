@@ -44,6 +44,7 @@ module bje_mbist_control
   logic [LANES-1:0] lane_done_taken;
   logic [LANES-1:0][LANE_MACROS-1:0] lane_fail_taken;
   logic stop;
+  logic capture;
   logic [$clog2(SETTLE_CYCLES)-1:0] settle_count;
 
   bje_sync #(
@@ -138,9 +139,19 @@ module bje_mbist_control
     end
   end
 
+  // the lanes hold their fail bits until the next run, so the capture can wait a cycle and
+  // keep the wide enable off the lane-done compare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+    end else begin
+      capture <= stop && start_sync;
+    end
+  end
+
   // the TAP reads the fail bits only while done is set, so they need no reset
   always_ff @(posedge clk) begin
-    if (stop && start_sync) begin
+    if (capture) begin
       fail <= lane_fail_taken;
     end
   end

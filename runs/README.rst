@@ -40,3 +40,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not routed
      - not run
      - see record
+   * - top-place-2
+     - detailed placement
+     - -36.8
+     - -0.037
+     - not judged
+     - not routed
+     - not run
+     - 150,565 with the lanes
