@@ -20,6 +20,7 @@ module bje_tb;
 
   random_source stimulus;
   random_source ready_source;
+  random_source id_source;
   join_scoreboard scoreboard;
 
   // clocks
@@ -701,9 +702,9 @@ module bje_tb;
                              string what);
     if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_DONE] !== done || status[STATUS_ABORTED] !== aborted
         || status[MBIST_STATUS_BITS-1:3] !== fails) begin
-      report_error($sformatf("cycle %0d: %s: BIST status busy %0d done %0d aborted %0d fails%s, expected done %0d aborted %0d fails%s",
-                             cycle, what, status[STATUS_BUSY], status[STATUS_DONE], status[STATUS_ABORTED],
-                             fail_text(status), done, aborted, fail_text({fails, 3'b000})));
+      report_error($sformatf("cycle %0d: %s: BIST status busy %0d done %0d aborted %0d, expected done %0d aborted %0d, fail bits wrong at%s",
+                             cycle, what, status[STATUS_BUSY], status[STATUS_DONE], status[STATUS_ABORTED], done,
+                             aborted, fail_text(status ^ {fails, 3'b000})));
     end
   endtask
 
@@ -789,12 +790,17 @@ module bje_tb;
 
   // stimulus
 
+  // the low 20 bits of an ID are an odd multiple of the index plus an offset, so IDs stay distinct
+  // within a packet while every bit of the pair toggles
+  logic [19:0] id_step;
+  logic [19:0] id_offset;
+
   function automatic logic [31:0] row_id(int index);
-    return {stimulus.next()[31:20], 20'(index)};
+    return {stimulus.next()[31:20], 20'(index) * id_step + id_offset};
   endfunction
 
   function automatic logic [31:0] probe_id(int index);
-    return {stimulus.next()[31:20], 20'(index)};
+    return {stimulus.next()[31:20], 20'(index) * id_step + id_offset};
   endfunction
 
   // sorted keys with runs of equal keys, and attributes from a small range so that equality is common
@@ -872,9 +878,9 @@ module bje_tb;
       "workload": return 80000;
       "random": return 150000;
       "resets": return 120000;
-      "handshake_resets": return 250000;
+      "handshake_resets": return 500000;
       "config": return 120000;
-      "bist": return 150000;
+      "bist": return 220000;
       "review": return 150000;
       default: return 100000;
     endcase
@@ -906,6 +912,20 @@ module bje_tb;
         probes.push_back(random_probe(rows, index, spread));
       end
     end
+  endfunction
+
+  // attributes that nearly every row passes, so that the first streamed group holds a match
+  function automatic logic [31:0] passing_attr(logic [1:0] operation);
+    return operation == OP_LT || operation == OP_LE ? 32'hffff_ffff : 32'd0;
+  endfunction
+
+  // a probe on a stored row of one lane under the working configuration
+  function automatic row_t lane_probe(int lane, int index);
+    config_t setting;
+    row_t row;
+    setting = scoreboard.candidates[0];
+    row = scoreboard.model.lane_row(lane, stimulus.range(0, scoreboard.model.row_count(lane) - 1));
+    return make_row(row.key, probe_id(index), passing_attr(setting.operator0), passing_attr(setting.operator1));
   endfunction
 
   // a probe that stays inside one lane, with its band's low end on the first key of a group
@@ -982,6 +1002,7 @@ module bje_tb;
     row_t one[$];
     int count;
     int position;
+    int checks[LANES];
     power_up();
 
     // partly filled build from key 0, with one row out of order
@@ -1021,6 +1042,19 @@ module bje_tb;
       one.delete();
       one.push_back(random_probe(rows, index, 30));
       run_probes(one, "single probe");
+    end
+    checks = scoreboard.latency_checks;
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        one.delete();
+        one.push_back(lane_probe(lane, 0));
+        run_probes(one, $sformatf("single probe in lane %0d", lane));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (scoreboard.latency_checks[lane] == checks[lane]) begin
+        report_error($sformatf("no single probe in lane %0d was checked for latency", lane));
+      end
     end
     ready_percent = 75;
     probe_gap = 10;
@@ -1276,6 +1310,7 @@ module bje_tb;
       ring_expect(8'(node), REG_WIDTH_HIGH, 32'd0, "WIDTH_HIGH after all resets");
       ring_expect(8'(node), REG_PRED_OPS, 32'd0, "PRED_OPS after all resets");
     end
+    check_snapshot(1'b0, "after all resets");
     random_probes(rows, 60, 20, probes);
     ready_percent = 60;
     run_join(rows, probes, "zero configuration after all resets");
@@ -1420,7 +1455,6 @@ module bje_tb;
     longint start;
     int apply_cycles;
     int span;
-    int phase;
     bist_status_t status;
     power_up();
     options[0] = make_config(3, 9, OP_GE, OP_LE);
@@ -1438,19 +1472,18 @@ module bje_tb;
     small_join("first configuration");
     $display("bench: apply frame returns after %0d cycles", apply_cycles);
 
-    // the two seeds share the offsets between them and meet the clocks at other phases
-    phase = seed % 2;
+    // every seed covers every offset, and meets the clocks at its own phases
     span = apply_cycles / 5;
-    sweep_apply_core(options, apply_cycles, -30 + phase, 30, 2);
+    sweep_apply_core(options, apply_cycles, -30, 30, 1);
     ring_stretch = 0.37 * clk_period;
-    sweep_apply_ring(options, phase, span + 12, 2);
+    sweep_apply_ring(options, 0, span + 12, 1);
     tck_stretch = 0.61 * clk_period;
     small_join("build for the snapshots");
-    sweep_snapshot(1'b0, phase, span + 10, 2);
-    sweep_snapshot(1'b1, apply_cycles - 40 + phase, apply_cycles + 30, 2);
-    sweep_bist_start(0, 4 + phase, 30, 2);
-    sweep_bist_start(1, 4 + phase, 30, 2);
-    sweep_bist_start(2, 9 + phase, 19, 5);
+    sweep_snapshot(1'b0, 0, span + 10, 1);
+    sweep_snapshot(1'b1, apply_cycles - 40, apply_cycles + 30, 1);
+    sweep_bist_start(0, 4, 30, 1);
+    sweep_bist_start(1, 4, 30, 1);
+    sweep_bist_start(2, 9, 19, 1);
     configure(working);
     bist_read(status);
     if (status[STATUS_BUSY] !== 1'b0) begin
@@ -1470,6 +1503,9 @@ module bje_tb;
     int first_read;
     logic [31:0] previous_key;
     power_up();
+
+    // counters, row counts and status before any build
+    check_snapshot(1'b0, "after reset");
 
     // identity and reset values of every node
     for (int node = 0; node <= TOP_RING_HOP; node++) begin
@@ -1640,10 +1676,75 @@ module bje_tb;
     return fails;
   endfunction
 
+  // macros of a lane in the order of its fail bits
+  function automatic string macro_module(int macro);
+    case (macro)
+      0, 1: return "fakeregfile_64x64";
+      2, 3: return "fakeram7_256x32";
+      8, 9: return "fakeregfile_128x64";
+      default: return "fakeram_256x128";
+    endcase
+  endfunction
+
+  function automatic int macro_width(int macro);
+    case (macro)
+      0, 1, 8, 9: return 64;
+      2, 3: return 32;
+      default: return 128;
+    endcase
+  endfunction
+
+  function automatic int macro_depth(int macro);
+    case (macro)
+      0, 1: return 64;
+      8, 9: return 128;
+      default: return 256;
+    endcase
+  endfunction
+
+  function automatic string macro_path(int lane, int macro);
+    string part;
+    case (macro)
+      0: part = "u_queue*u_low";
+      1: part = "u_queue*u_high";
+      2, 3: part = $sformatf("g_engine[%0d]*u_fence", macro - 2);
+      8, 9: part = $sformatf("g_fifo[%0d]*u_fifo", macro - 8);
+      default: part = $sformatf("g_bank[%0d]*u_bank", macro - 4);
+    endcase
+    return $sformatf("u_lane_%0d.*%s*u_macro", lane, part);
+  endfunction
+
+  function automatic void add_fault(int lane, int macro, bje_macro_fault_pkg::fault_kind_t kind, int word,
+                                    int bit_index, bit value, int aggressor = -1, int delay = 0);
+    bje_macro_fault_pkg::add(macro_module(macro), macro_path(lane, macro), kind, word, bit_index, value, aggressor,
+                             delay);
+  endfunction
+
+  // one stuck read bit in every macro of a type in one lane
+  function automatic void lane_stuck_fault(string module_name, int lane, int bit_index, bit value);
+    bje_macro_fault_pkg::clear();
+    bje_macro_fault_pkg::add(module_name, $sformatf("u_lane_%0d.", lane), bje_macro_fault_pkg::FAULT_STUCK, -1,
+                             bit_index, value);
+  endfunction
+
+  // a run without traffic, for faults that would also corrupt joins
+  task automatic bist_quiet_run(logic [LANES*LANE_MACROS-1:0] fails, string what);
+    longint update_cycle;
+    bist_status_t status;
+    bist_start(update_cycle);
+    wait_cycles(30);
+    scoreboard.lanes_cleared();
+    bist_wait(12000, status);
+    expect_bist(status, 1'b1, 1'b0, fails, what);
+    bist_stop();
+    bje_macro_fault_pkg::clear();
+  endtask
+
   task automatic test_bist();
     logic [127:0] captured;
     longint update_cycle;
     bist_status_t status;
+    logic [LANES*LANE_MACROS-1:0] fails;
     row_t rows[$];
     row_t probes[$];
     power_up();
@@ -1730,28 +1831,96 @@ module bje_tb;
       report_error($sformatf("cycle %0d: a withdrawn start changed the status to %h", cycle, status));
     end
 
-    // stuck read bits in the macro models
-    bje_macro_fault_pkg::fault_module = "fakeram7_256x32";
-    bje_macro_fault_pkg::fault_path = "u_lane_3";
-    bje_macro_fault_pkg::fault_bit = 5;
-    bje_macro_fault_pkg::fault_value = 1'b1;
+    // a start during a build packet runs after the last row has been filled, and the build is then gone
+    build_gap = 0;
+    sorted_rows(1500, 32'd40, 5, 25, rows);
+    fork
+      send_rows(rows);
+      begin
+        wait_cycles(200);
+        bist_start(update_cycle);
+      end
+    join
+    bist_wait(12000, status);
+    scoreboard.lanes_cleared();
+    expect_bist(status, 1'b1, 1'b0, '0, "run after a build packet");
+    bist_stop();
+    check_snapshot(1'b0, "after a run that waited for a build packet");
+
+    // probes offered after it wait for the next build
+    random_probes(rows, 40, 16, probes);
+    fork
+      send_probes(probes);
+      begin
+        wait_cycles(300);
+        if (scoreboard.packet_open) begin
+          report_error($sformatf("cycle %0d: probe accepted after a BIST run without a new build", cycle));
+        end
+        send_rows(rows);
+      end
+    join
+    wait_packet(20000, "probes offered before the build after a run");
+
+    // stuck read bits in lanes that the joins around the runs leave empty
+    lane_stuck_fault("fakeram7_256x32", 3, 5, 1'b1);
     bist_run(lane_fails(3, 2, 3), "fence fault in lane 3");
-    bje_macro_fault_pkg::fault_module = "fakeregfile_128x64";
-    bje_macro_fault_pkg::fault_path = "u_lane_7";
-    bje_macro_fault_pkg::fault_bit = 63;
-    bje_macro_fault_pkg::fault_value = 1'b0;
+    lane_stuck_fault("fakeregfile_128x64", 7, 63, 1'b0);
     bist_run(lane_fails(7, 8, 9), "result FIFO fault in lane 7");
-    bje_macro_fault_pkg::fault_module = "fakeram_256x128";
-    bje_macro_fault_pkg::fault_path = "u_lane_0";
-    bje_macro_fault_pkg::fault_bit = 100;
+    lane_stuck_fault("fakeram_256x128", 0, 100, 1'b0);
     bist_run(lane_fails(0, 4, 7), "bank fault in lane 0");
-    bje_macro_fault_pkg::fault_module = "fakeregfile_64x64";
-    bje_macro_fault_pkg::fault_path = "u_lane_5";
-    bje_macro_fault_pkg::fault_bit = 0;
-    bje_macro_fault_pkg::fault_value = 1'b0;
+    lane_stuck_fault("fakeregfile_64x64", 5, 0, 1'b0);
     bist_run(lane_fails(5, 0, 1), "probe queue fault in lane 5");
-    bje_macro_fault_pkg::fault_module = "";
-    bje_macro_fault_pkg::fault_path = "";
+
+    // stuck read bits in every lane, each macro failing in one run and passing in the other
+    for (int half = 0; half < 2; half++) begin
+      fails = '0;
+      bje_macro_fault_pkg::clear();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int macro = 0; macro < LANE_MACROS; macro++) begin
+          if ((lane + macro) % 2 == half) begin
+            add_fault(lane, macro, bje_macro_fault_pkg::FAULT_STUCK, -1,
+                      half == 0 ? macro_width(macro) - 1 - lane % 3 : lane % 3, 1'((lane / 2 + macro + half) % 2));
+            fails[lane * LANE_MACROS + macro] = 1'b1;
+          end
+        end
+      end
+      bist_quiet_run(fails, half == 0 ? "stuck high bits" : "stuck low bits");
+      if (half == 0) begin
+        check_snapshot(1'b0, "after BIST");
+      end
+    end
+
+    // faults tied to one word, to an address sequence or to time
+    // A march that visits the words in another order, at other times or more often gives other fail bits.
+    // March C- never sees a disturbing read, because a write or the end of the test follows every read it checks.
+    for (int variant = 0; variant < 2; variant++) begin
+      fails = '0;
+      bje_macro_fault_pkg::clear();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int macro = 0; macro < LANE_MACROS; macro++) begin
+          bit first_kind;
+          int word;
+          int bit_index;
+          first_kind = (macro inside {0, 1, 2, 3}) == (variant == 0);
+          word = (lane * 37 + macro * 11) % macro_depth(macro);
+          bit_index = (lane * 13 + macro * 5) % macro_width(macro);
+          if (macro inside {0, 1, 8, 9} && first_kind) begin
+            add_fault(lane, macro, bje_macro_fault_pkg::FAULT_READ_DISTURB, word, bit_index, 1'b0);
+          end else if (macro inside {0, 1, 8, 9}) begin
+            add_fault(lane, macro, bje_macro_fault_pkg::FAULT_SLOW_WRITE, 0, 0, 1'b0, -1, 4);
+            fails[lane * LANE_MACROS + macro] = 1'b1;
+          end else if (first_kind) begin
+            add_fault(lane, macro, bje_macro_fault_pkg::FAULT_TRANSITION, 2, bit_index, 1'b0, 1);
+            fails[lane * LANE_MACROS + macro] = 1'b1;
+          end else begin
+            add_fault(lane, macro, bje_macro_fault_pkg::FAULT_WORD_STUCK, word, bit_index, 1'(lane % 2));
+            fails[lane * LANE_MACROS + macro] = 1'b1;
+          end
+        end
+      end
+      bist_quiet_run(fails, variant == 0 ? "disturbing queue reads, slow FIFO writes, fence transitions"
+                                         : "slow queue writes, disturbing FIFO reads, bank transitions");
+    end
     bist_run('0, "passing run after the faults");
   endtask
 
@@ -1828,6 +1997,14 @@ module bje_tb;
     ready_percent = 50;
     run_probes(probes, "last probe across two lanes");
     ready_percent = 100;
+
+    // the strict operators in every lane
+    configure(make_config(20, 40, OP_GT, OP_LT));
+    random_probes(rows, 80, 40, probes);
+    run_probes(probes, "operators > and <");
+    configure(make_config(40, 20, OP_LT, OP_GT));
+    random_probes(rows, 80, 40, probes);
+    run_probes(probes, "operators < and >");
 
     // a shorter build on the same keys leaves stale rows past every count
     rows.delete();
@@ -1988,6 +2165,9 @@ module bje_tb;
     end
     stimulus = new(seed);
     ready_source = new(seed * 7 + 3);
+    id_source = new(seed * 13 + 5);
+    id_step = {id_source.next()[19:1], 1'b1};
+    id_offset = id_source.next()[19:0];
     scoreboard = new();
     ring_phase = 0.3 + 4.4 * real'(stimulus.range(0, 1000)) / 1000.0;
     tck_phase = 0.7 + 18.6 * real'(stimulus.range(0, 1000)) / 1000.0;

@@ -9,12 +9,50 @@ module fakeram_256x128 (
 
   logic [127:0] memory [0:255];
 
+  // fault hooks of the testbench
+  int model = -1;
+  int previous_address = -1;
+  int late_left = 0;
+  int late_address = 0;
+  int delay;
+  logic [127:0] late_word;
+  logic [127:0] disturbed;
+
+  initial begin
+    model = bje_macro_fault_pkg::enrol("fakeram_256x128", $sformatf("%m"));
+  end
+
   always @(posedge clk) begin
-    if (ce_in) begin
+    // late write of a slow word
+    if (late_left > 0) begin
+      late_left = late_left - 1;
+      if (late_left == 0) begin
+        memory[late_address] <= late_word;
+      end
+    end
+
+    if (ce_in && !bje_macro_fault_pkg::faulty(model)) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
-      rd_out <= bje_macro_fault_pkg::apply("fakeram_256x128", $sformatf("%m"), memory[addr_in]);
+      rd_out <= memory[addr_in];
+    end else if (ce_in) begin
+      delay = bje_macro_fault_pkg::write_delay(model, int'(addr_in));
+      disturbed = 128'(bje_macro_fault_pkg::after_read(model, int'(addr_in), 128'(memory[addr_in])));
+      if (we_in && delay > 0) begin
+        late_left = delay;
+        late_address = int'(addr_in);
+        late_word = wd_in;
+      end else if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else if (disturbed != memory[addr_in]) begin
+        memory[addr_in] <= disturbed;
+      end
+      rd_out <= 128'(bje_macro_fault_pkg::read_word(model, int'(addr_in), previous_address, 128'(memory[addr_in])));
+    end
+
+    if (ce_in) begin
+      previous_address = int'(addr_in);
     end
   end
 
