@@ -485,7 +485,8 @@ Registers of the top
    * - 0x10 to 0x17
      - ``FIRST_KEY``
      - read
-     - Snapshot of lane ``i``'s first key at address 0x10 + ``i``
+     - Snapshot of lane ``i``'s first key at address 0x10 + ``i``. The
+       value of an empty lane has no meaning.
    * - 0x18 to 0x1F
      - ``ROW_COUNT``
      - read
@@ -536,6 +537,9 @@ instruction register captures 0b0001. Test-Logic-Reset, entered through
      - ``BYPASS``
      - 1
      - Captures 0
+
+``tdo`` is driven low outside the Shift-IR and Shift-DR states, since the
+block has no three-state output.
 
 ``MBIST_STATUS`` holds, from bit 0: ``busy``, ``done``, ``aborted``, then
 ten fail bits for each lane, lane 0 first. The ten bits of a lane are, from
@@ -605,7 +609,9 @@ reset 4 ``ring_clk`` cycles after ``ring_rst_n`` rises.
 No port accepts a transfer while the logic behind it is in reset:
 ``s_build_tready``, ``s_probe_tready`` and ``m_result_tvalid`` stay low while
 the core clock domain is in reset, bytes on ``ring_in`` are dropped and
-``ring_out_valid`` stays low while the ring clock domain is in reset.
+``ring_out_valid`` stays low while the ring clock domain is in reset. A ring
+frame that starts in the first ring cycle after the domain leaves reset is
+either taken whole by every node or dropped whole.
 A transfer offered in the first cycle after a reset pin rises waits until
 the domain has left reset.
 
