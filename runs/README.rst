@@ -48,3 +48,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not routed
      - not run
      - 150,565 with the lanes
+   * - top-place-3
+     - detailed placement
+     - -255.8
+     - see record
+     - not judged
+     - not routed
+     - not run
+     - 150,565 with the lanes
