@@ -55,4 +55,4 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not judged
      - not routed
      - not run
-     - 150,565 with the lanes
+     - 150,571 with the lanes

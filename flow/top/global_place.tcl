@@ -1,5 +1,5 @@
-# route registers back to the legalizer
-foreach name $::route_registers {
+# route registers and merge anchors back to the legalizer
+foreach name [concat $::route_registers $::merge_anchors] {
   [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 

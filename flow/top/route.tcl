@@ -24,3 +24,31 @@ dict for {name use} [route_registers $block] {
 dict for {lane count} $counts {
   utl::info FLW 511 "$count route registers fixed in front of $lane"
 }
+
+# The merge's choice of lanes feeds back into every lane FIFO's ready, fill
+# and read pointer in one cycle, so those flip-flops are held together in the
+# hub during global placement. Left free, they followed their storage out to
+# the route registers, and the loop crossed the die (run top-place-3).
+set ::merge_anchors {}
+set scale [$block getDbUnitsPerMicron]
+set anchor_x [expr {int(100.0 * $scale)}]
+set anchor_y [expr {int(60.0 * $scale)}]
+set step [expr {int(1.0 * $scale)}]
+set index 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match "u_merge/g_lane*u_fifo/*" $name]} {
+    continue
+  }
+  if {![regexp {u_fifo/(ready|fill|read_slot)} $name]} {
+    continue
+  }
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  $inst setLocation [expr {$anchor_x + ($index % 8) * $step}] [expr {$anchor_y + ($index / 8) * $step}]
+  $inst setPlacementStatus FIRM
+  lappend ::merge_anchors $name
+  incr index
+}
+utl::info FLW 512 "$index merge FIFO control flip-flops held in the hub"
