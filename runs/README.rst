@@ -56,3 +56,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not routed
      - not run
      - 150,571 with the lanes
+   * - top-place-4
+     - detailed placement
+     - +15.2
+     - 0
+     - not judged
+     - not routed
+     - not run
+     - 150,588 with the lanes

@@ -9,7 +9,7 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top placed, run top-place-1](runs/top-place-1.png)
+![bje_top placed, run top-place-4](runs/top-place-4.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
@@ -29,12 +29,12 @@ whole run fails today and why.
 | Lane cells at first synthesis | 24,000 planned | 14,665 (10 macros) | lane-place-1 |
 | Top cells at synthesis, lanes as blocks | 16,000 planned | 42,756 | top-place-1 |
 | Lane setup slack at SS, placed | no worse than -50 ps | +103 ps | lane-place-2 |
-| Top setup slack at SS, placed | no worse than -50 ps | -101 ps | top-place-1 |
+| Top setup slack at SS, placed | no worse than -50 ps | +15 ps | top-place-4 |
 | Lane utilization at start | 54% | 54.4% placed | lane-place-2 |
 | Gaps between lanes | at most 12 um | 11.664 um, channel 11.88 um | top-place-1 |
-| SLVT cells | at most 35% | lane 30.0%, top 18.6% | lane-place-2, top-place-1 |
+| SLVT cells | at most 35% | lane 30.0%, top 23.0% | lane-place-2, top-place-4 |
 | RTL lines and branches covered | at least 90% | 99.8% | bench, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | bars met at both levels | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 | top 30 and 20, lane 30 and 19 | signoff mutants |
 | Skew, IR drop, DRC, LVS, hold | see specification | not yet run | |
 
 The lane's cell count is well below the plan's estimate because the comparator
