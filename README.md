@@ -27,7 +27,7 @@ whole run fails today and why.
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` on RTL |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Lane cells at first synthesis | 24,000 planned | 14,665 (10 macros) | lane-place-1 |
-| Top cells at synthesis, lanes as blocks | 16,000 planned | 42,756 | top-place-1 |
+| Top cells at synthesis, lanes as blocks | 16,000 planned | 42,961 | top-place-4 |
 | Lane setup slack at SS, placed | no worse than -50 ps | +103 ps | lane-place-2 |
 | Top setup slack at SS, placed | no worse than -50 ps | +15 ps | top-place-4 |
 | Lane utilization at start | 54% | 54.4% placed | lane-place-2 |
