@@ -871,7 +871,7 @@ module bje_tb;
     return setting;
   endfunction
 
-  // test helpers
+  // common test steps
 
   function automatic int test_watchdog(string name);
     case (name)
