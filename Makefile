@@ -7,13 +7,15 @@ SIGNOFF_CORES ?= 8
 
 -include flow/lane.mk
 -include flow/top.mk
+-include flow/checks_sim.mk
+-include flow/checks_measure.mk
 
-# the top is synthesized and placed against the lane's abstract
-$(TOP_FLOW)/synth.sum $(TOP_FLOW)/place.sum: | lane-abstract
+# the top is synthesized and placed against the placed lane's abstract
+$(TOP_FLOW)/synth.sum $(TOP_FLOW)/place.sum: | lane-abstract-placed
 
-.PHONY: all bench early lane-early top-early lane-gate-cases top-check-cases lock
+.PHONY: all bench early lane-early top-early lane-gate-cases top-check-cases lock signoff signoff-lane signoff-top own-checks
 
-all: lane-abstract top-place
+all: lane-abstract top-final
 
 # sign-off checks that need only the sources
 lock:
@@ -27,7 +29,7 @@ bench:
 lane-early: lane-place
 	$(SIGNOFF) run signoff/bje_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_PLACED_ODB) --out $(BUILD)/signoff/bje_lane.early
 
-top-early: lane-abstract top-place
+top-early: top-place
 	$(SIGNOFF) run signoff/bje_top.toml -j $(SIGNOFF_CORES) --early $(TOP_PLACED_ODB) --out $(BUILD)/signoff/bje_top.early
 
 early: lane-early top-early
@@ -37,3 +39,25 @@ lane-gate-cases: lane-place lane-case-mirrored_east_bank
 	! $(MAKE) --no-print-directory lane-gate-again LANE_GATE_SDC=tests/cases/lane_unmatched_port.sdc
 	! $(MAKE) --no-print-directory lane-gate-again LANE_GATE_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb
 	! $(MAKE) --no-print-directory lane-check LANE_CHECK_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb
+
+# The whole sign-off: both levels to GDS, the command at each level, then
+# the project's own scripts. Every part runs, and the target fails if any did.
+SIGNOFF_STEPS = signoff-lane signoff-top scan-sim-lane scan-sim-top reset-sim measure-lane measure-top \
+  flat-timing-slow-func flat-timing-fast-func flat-timing-slow-shift flat-timing-fast-shift
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-lane: lane-abstract
+	$(SIGNOFF) run signoff/bje_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bje_lane
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/bje_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bje_top
+
+flat-timing-%: top-final
+	$(MAKE) --no-print-directory flat-timing CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*))

@@ -11,6 +11,7 @@ LANE_ABSTRACT_LEF = $(LANE_ABSTRACT_DIR)/bje_lane.lef
 LANE_ABSTRACT_LIB_SLOW = $(LANE_ABSTRACT_DIR)/bje_lane_slow.lib
 LANE_ABSTRACT_LIB_TYP = $(LANE_ABSTRACT_DIR)/bje_lane_typ.lib
 LANE_ABSTRACT_LIB_FAST = $(LANE_ABSTRACT_DIR)/bje_lane_fast.lib
+LANE_PLACED_ABSTRACT_DIR = $(LANE_WORK)/abstract_placed
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # to it. DFFHQx4 has no scan twin, which leaves the flops on DFFHQN.
@@ -20,10 +21,19 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(abspath $(LANE_WORK)) FLOW_VARIANT=$(LANE_VARIANT) \
   NUM_CORES=$(LANE_CORES) DONT_USE_CELLS='$(LANE_DONT_USE)' VERILOG_FILES='$(abspath $(LANE_RTL))'
 
+LANE_LATE_ORFS = $(LANE_ORFS) DESIGN_CONFIG=$(abspath flow/lane/route.mk)
+
 LANE_SYNTH_INPUTS = $(LANE_RTL) flow/lane/config.mk flow/lane/rtl_files.tcl flow/sdc/bje_lane.sdc
 LANE_PLACE_INPUTS = $(LANE_STAMPS)/synth.hash flow/lane/config.mk flow/sdc/bje_lane.sdc \
-  $(wildcard flow/lane/*.tcl) $(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl place_gate.tcl)
-LANE_ABSTRACT_INPUTS = $(LANE_STAMPS)/place.hash
+  $(addprefix flow/lane/,floorplan.tcl pins.tcl macros.tcl pdn.tcl post_floorplan.tcl post_global_place.tcl rtl_files.tcl) \
+  $(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl place_gate.tcl)
+LANE_CTS_INPUTS = $(LANE_STAMPS)/place.hash flow/lane/route.mk flow/lane/pre_cts.tcl flow/lane/post_cts.tcl \
+  flow/scripts/macro_clocks.tcl
+LANE_ROUTE_INPUTS = $(LANE_STAMPS)/cts.hash flow/lane/route.mk $(wildcard flow/lane/*_route.tcl)
+LANE_FINAL_INPUTS = $(LANE_STAMPS)/route.hash flow/lane/route.mk
+LANE_ABSTRACT_INPUTS = $(LANE_STAMPS)/final.hash
+LANE_PLACED_ABSTRACT_INPUTS = $(LANE_STAMPS)/place.hash
+LANE_FINAL_ODB = $(LANE_RESULTS)/6_final.odb
 
 # A stage runs again only when the content of its inputs, or the settings
 # passed to the flow, differ from its last good run.
@@ -39,7 +49,7 @@ define lane_stage
 	fi
 endef
 
-.PHONY: lane-synth lane-gate lane-place lane-abstract lane-check lane-report lane-gate-again
+.PHONY: lane-synth lane-gate lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-abstract-placed lane-check lane-report lane-gate-again
 
 lane-synth:
 	$(call lane_stage,synth,$(LANE_SYNTH_INPUTS),$(LANE_RESULTS)/1_synth.odb,\
@@ -65,16 +75,45 @@ lane-report:
 	    > $(LANE_WORK)/timing/$(LANE_VARIANT)_$$stage.txt 2>&1 || exit 1; \
 	done
 
+# clock tree, with timing repaired in the hook against the tree's arrivals
+lane-cts: lane-place
+	$(call lane_stage,cts,$(LANE_CTS_INPUTS),$(LANE_RESULTS)/4_cts.odb,\
+	  $(LANE_LATE_ORFS) do-cts)
+
+# global route alone, where routing ideas are judged
+lane-grt: lane-cts
+	$(LANE_LATE_ORFS) do-5_1_grt
+
+lane-route: lane-cts
+	$(call lane_stage,route,$(LANE_ROUTE_INPUTS),$(LANE_RESULTS)/5_route.odb,\
+	  $(LANE_LATE_ORFS) do-route)
+
+# final database, netlist, SPEF and the GDS with the SRAMs merged in
+lane-final: lane-route
+	$(call lane_stage,final,$(LANE_FINAL_INPUTS),$(LANE_RESULTS)/6_final.gds,\
+	  $(LANE_LATE_ORFS) do-finish && $(LANE_LATE_ORFS) do-gds)
+
 # one corner a session: with several loaded, the fast view takes the slow
 # corner's clock-to-output
-lane-abstract: lane-place
+lane-abstract: lane-final
 	$(call lane_stage,abstract,$(LANE_ABSTRACT_INPUTS),$(LANE_ABSTRACT_LEF),\
 	  mkdir -p $(LANE_ABSTRACT_DIR) && \
 	  for corner in slow typ fast; do \
-	    $(LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner && \
+	    $(LANE_LATE_ORFS) do-generate_abstract CORNERS=$$corner && \
 	    cp $(LANE_RESULTS)/bje_lane_$$corner.lib $(LANE_ABSTRACT_DIR)/ || exit 1; \
 	  done && \
 	  cp $(LANE_RESULTS)/bje_lane.lef $(LANE_ABSTRACT_DIR)/)
+
+# views of the placed lane with ideal clocks, which let the top be placed
+# before the lane is routed; the top's tree needs the routed views
+lane-abstract-placed: lane-place
+	$(call lane_stage,abstract_placed,$(LANE_PLACED_ABSTRACT_INPUTS),$(LANE_PLACED_ABSTRACT_DIR)/bje_lane.lef,\
+	  mkdir -p $(LANE_PLACED_ABSTRACT_DIR) && \
+	  for corner in slow typ fast; do \
+	    $(LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner && \
+	    cp $(LANE_RESULTS)/bje_lane_$$corner.lib $(LANE_PLACED_ABSTRACT_DIR)/ || exit 1; \
+	  done && \
+	  cp $(LANE_RESULTS)/bje_lane.lef $(LANE_PLACED_ABSTRACT_DIR)/)
 
 LANE_CHECK_ODB ?= $(LANE_PLACED_ODB)
 

@@ -9,9 +9,14 @@ TOP_CORES := 4
 ifeq ($(origin TOP_VERILOG_FILES),undefined)
 TOP_VERILOG_FILES := $(shell tclsh flow/top/rtl_files.tcl bje_top rtl bje_lane)
 endif
-TOP_LANE_LEF ?= $(LANE_ABSTRACT_LEF)
-TOP_LANE_LIB_SLOW ?= $(LANE_ABSTRACT_LIB_SLOW)
-TOP_LANE_LIB_FAST ?= $(LANE_ABSTRACT_LIB_FAST)
+# The top is synthesized and placed against the placed lane's views, so it
+# needs no routed lane until its clock tree. From the tree on it reads the
+# routed lane's, whose clock latency the tree balances. Both LEFs are the
+# same abstract of the same floorplan.
+TOP_LANE_LEF ?= $(LANE_PLACED_ABSTRACT_DIR)/bje_lane.lef
+TOP_LANE_LIB_SLOW ?= $(LANE_PLACED_ABSTRACT_DIR)/bje_lane_slow.lib
+TOP_LANE_LIB_FAST ?= $(LANE_PLACED_ABSTRACT_DIR)/bje_lane_fast.lib
+TOP_ROUTED_LANE_LIBS = TOP_LANE_LIB_SLOW=$(abspath $(LANE_ABSTRACT_LIB_SLOW)) TOP_LANE_LIB_FAST=$(abspath $(LANE_ABSTRACT_LIB_FAST))
 
 # the platform sets DONT_USE_CELLS with '=', so only the command line can extend it
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -21,17 +26,30 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' \
 	TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
 
+TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk $(TOP_ROUTED_LANE_LIBS) \
+	TOP_LANE_GDS=$(abspath $(LANE_RESULTS)/6_final.gds)
+
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_LANE_LIB_SLOW) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
+TOP_PLACE_HOOKS = bumps.tcl detail_place.tcl gate.tcl global_place.tcl lanes.tcl layer_rc.tcl paths.tcl pdn.tcl \
+	pins.tcl plan.tcl ring_chain.tcl route.tcl route_registers.tcl rtl_files.tcl
 TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flow/top/config.mk \
-	flow/sdc/bje_top.sdc $(wildcard flow/top/*.tcl) $(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl)
+	flow/sdc/bje_top.sdc $(addprefix flow/top/,$(TOP_PLACE_HOOKS)) \
+	$(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl)
+TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
+	flow/top/pre_cts.tcl flow/top/post_cts.tcl
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk
+TOP_FINAL_INPUTS = $(TOP_FLOW)/route.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
-.PHONY: top-synth top-gate top-place top-check top-bumps top-gate-again top-check-again top-check-cases FORCE
+.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-final top-check top-bumps top-gate-again top-check-again top-check-cases FORCE
 
 top-synth: $(TOP_FLOW)/synth.done
 top-gate: $(TOP_FLOW)/global.done
 top-place: $(TOP_FLOW)/place.done
 top-check: $(TOP_FLOW)/check.done
+top-cts: $(TOP_FLOW)/cts.done
+top-route: $(TOP_FLOW)/route.done
+top-final: $(TOP_FLOW)/final.done
 
 # A summary changes only with the content of its inputs and settings, so a
 # stage reruns on an edit and not on a touch.
@@ -52,6 +70,15 @@ $(TOP_FLOW)/place.sum: FORCE
 	@test -n '$(TOP_LANE_LIB_FAST)' || { echo '$@: no fast lane Liberty'; exit 1; }
 	$(call top_summary,$(TOP_LANE_LEF),$(TOP_PLACE_INPUTS))
 
+$(TOP_FLOW)/cts.sum: FORCE | lane-abstract
+	$(call top_summary,cts,$(TOP_CTS_INPUTS))
+
+$(TOP_FLOW)/route.sum: FORCE
+	$(call top_summary,route,$(TOP_ROUTE_INPUTS))
+
+$(TOP_FLOW)/final.sum: FORCE | lane-final
+	$(call top_summary,final,$(TOP_FINAL_INPUTS))
+
 $(TOP_FLOW)/check.sum: FORCE
 	$(call top_summary,check,$(TOP_CHECK_INPUTS))
 
@@ -68,6 +95,25 @@ $(TOP_FLOW)/global.done: $(TOP_FLOW)/place.sum $(TOP_FLOW)/synth.done
 
 $(TOP_FLOW)/place.done: $(TOP_FLOW)/global.done
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# clock tree, with timing repaired in the hook against the tree's arrivals
+$(TOP_FLOW)/cts.done: $(TOP_FLOW)/cts.sum $(TOP_FLOW)/place.done
+	$(TOP_LATE_ORFS) do-cts
+	touch $@
+
+# global route alone, where routing ideas are judged
+top-grt: $(TOP_FLOW)/cts.done
+	$(TOP_LATE_ORFS) do-5_1_grt
+
+$(TOP_FLOW)/route.done: $(TOP_FLOW)/route.sum $(TOP_FLOW)/cts.done
+	$(TOP_LATE_ORFS) do-route
+	touch $@
+
+# final database, netlist, SPEF and the GDS with the lanes merged in
+$(TOP_FLOW)/final.done: $(TOP_FLOW)/final.sum $(TOP_FLOW)/route.done
+	$(TOP_LATE_ORFS) do-finish
+	$(TOP_LATE_ORFS) do-gds
 	touch $@
 
 $(TOP_FLOW)/check.done: $(TOP_FLOW)/check.sum $(TOP_FLOW)/place.done

@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] .. scripts macro_clocks.tcl]
+
+# The platform's clock wire is 51 ohm/um; the tree runs on M4 and M5.
+set_wire_rc -clock -layer M5
+
+disconnect_macro_clocks

@@ -1,0 +1,11 @@
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+# now that the tree exists, and timing is repaired against it.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
