@@ -83,7 +83,8 @@
       "+test=handshake_resets +seed=2",
       "+test=config",
       "+test=bist",
-      "+test=review"
+      "+test=review",
+      "+test=second_review"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,7 +8,8 @@ hazards of the design itself. Each row below is a fault shown by a failing
 case, with the change made to the plan and the test or run that covers it.
 Tests are runs of the testbench ``bje_tb``. A run marked planned has not been
 made yet. A later change to the architecture is checked the same way and
-added here.
+added here. Rows 10 to 13 come from a second reading of the plan against
+the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +121,58 @@ added here.
        A lane share of 0.4% was not taken, because the macro heat in the
        lane and the tracks that its straps cost need the margin.
      - IR runs of the lane and the top, planned.
+   * - 10
+     - Probes P0 to P9 of a join are taken and the source pauses before
+       P10, which carries ``s_probe_tlast``, with the next build's first row
+       waiting. With no probe or pair left inside, the engine counts as idle,
+       the build is taken and clears every row count, and P10 is matched
+       against the next join's rows. A BIST start in a gap between build
+       rows destroys the rows already loaded in the same way.
+     - serious
+     - Already in the design. A probe packet stays open from its first
+       probe until its result ``tlast`` is taken, and a build is taken only
+       when no probe packet is open. A BIST start waits for the build
+       packet's last row and then clears the whole build.
+     - ``+test=second_review`` (part ``open_join``): builds offered at 0 to
+       150 cycles into the pause, with and without backpressure, and a BIST
+       request inside a build packet.
+   * - 11
+     - The last probe matches in the last group that it streams. Its pair
+       is still in the bank data register, the comparator and the
+       compaction when the end marker has passed the streamer and the result
+       FIFOs are empty, so done reaches the merge first and
+       ``m_result_tlast`` leaves ahead of the pair.
+     - serious
+     - Already in the design. Done waits until no probe or pair remains
+       anywhere in the lane, output register included, and returns through
+       the same route register as the pairs, behind the last one.
+     - ``+test=second_review`` (part ``done_order``): last probes that match
+       only in their last group, under three kinds of backpressure.
+   * - 12
+     - An apply waits for the engine to drain while the host writes the
+       next width. The core samples the ring-clock shadows while they
+       change, and the top and the lanes, which each kept their own shadows,
+       load different values, so matches are silently wrong.
+     - serious
+     - Fixed. The shadows exist only in the top, at the end of the ring.
+       They hold, and writes to them are dropped, from the ``APPLY`` write
+       until the core has loaded them. The apply command carries their
+       values to every lane, so all copies load one stable word in one
+       cycle.
+     - ``+test=second_review`` (part ``apply_race``): a width write swept
+       over the first 120 cycles of the drain, failing before the fix.
+   * - 13
+     - The end marker follows the last probe when every probe-queue entry
+       and credit of a lane is taken. If it took an entry it would overwrite
+       a probe, and if it took a credit that was never returned, each join
+       would lose one and the lane would stall after 64 joins.
+     - serious
+     - Already in the design. The marker takes no entry and no credit, and
+       the lane keeps it as a flag that acts once every queued probe has
+       left the lane.
+     - ``+test=second_review`` (part ``marker_credit``): 66 joins in a row
+       without reset, each ending with a full queue, counting the lane's
+       credits in every join.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

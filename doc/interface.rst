@@ -334,9 +334,13 @@ Requests that meet
    * - Apply, BIST start and a first build row, all waiting
      - The apply is served first, then BIST, then the build.
    * - End marker and pairs of earlier probes
-     - The end marker follows the last probe in every lane. A lane reports
-       done only after the marker has passed its streamer and its result
-       FIFOs are empty, so ``m_result_tlast`` never leaves ahead of a pair.
+     - The end marker follows the last probe in every lane. It takes no
+       probe-queue entry and no credit, and the lane keeps it as a flag. A
+       lane reports done only when the marker has been taken and no probe
+       or pair remains anywhere in the lane, from the probe queue to its
+       output register. Done returns through the same route register as the
+       pairs, behind the last one, so ``m_result_tlast`` never leaves ahead
+       of a pair.
    * - First-group and last-group searches of one probe on one fence macro
      - The two searches of an engine read its fence macro on alternate
        cycles, the first-group search one cycle ahead. Neither waits for the
@@ -345,9 +349,11 @@ Requests that meet
      - The two search engines take probes alternately from the probe queue,
        and the streamer takes their results in the same order.
    * - Ring write to a configuration register while an apply is pending
-     - Not allowed. Software waits until ``APPLY`` reads 0 before writing
-       ``WIDTH_LOW``, ``WIDTH_HIGH`` or ``PRED_OPS``. Otherwise the working
-       copies can take either value.
+     - The top drops a write to ``WIDTH_LOW``, ``WIDTH_HIGH`` or
+       ``PRED_OPS`` that reaches it from the write to ``APPLY`` until
+       ``APPLY`` reads 0, and the ring still returns the frame. The load
+       takes the values written before the ``APPLY`` write, in the top and
+       in every lane.
    * - Ring read of a snapshot register while a snapshot is being taken
      - The read returns the previous snapshot or the new one, never a mix
        of the two. Software waits until ``SNAPSHOT`` reads 1.
@@ -407,27 +413,11 @@ Registers of every node
      - ``NODE_INFO``
      - read
      - 0x4C410001 in a lane, 0x544F0001 in the top
-   * - 0x01
-     - ``WIDTH_LOW``
-     - read, write
-     - Shadow of the band's low width. Reset 0.
-   * - 0x02
-     - ``WIDTH_HIGH``
-     - read, write
-     - Shadow of the band's high width. Reset 0.
-   * - 0x03
-     - ``PRED_OPS``
-     - read, write
-     - Bits 1:0 operator 0, bits 3:2 operator 1: 0 is ``<``, 1 ``<=``,
-       2 ``>``, 3 ``>=``. Reset 0.
    * - 0x04
      - ``SNAPSHOT``
      - read, write
      - A write of any value starts a snapshot of the node's core-clock
        registers. Reads 1 when the last snapshot is complete.
-
-Configuration registers are written by broadcast, so that the top and every
-lane hold the same values. They reach the engine only through an apply.
 
 Registers of a lane
 ^^^^^^^^^^^^^^^^^^^
@@ -464,6 +454,19 @@ Registers of the top
      - Name
      - Access
      - Function
+   * - 0x01
+     - ``WIDTH_LOW``
+     - read, write
+     - Shadow of the band's low width. Reset 0.
+   * - 0x02
+     - ``WIDTH_HIGH``
+     - read, write
+     - Shadow of the band's high width. Reset 0.
+   * - 0x03
+     - ``PRED_OPS``
+     - read, write
+     - Bits 1:0 operator 0, bits 3:2 operator 1: 0 is ``<``, 1 ``<=``,
+       2 ``>``, 3 ``>=``. Reset 0.
    * - 0x05
      - ``APPLY``
      - read, write
@@ -495,12 +498,18 @@ Registers of the top
 Apply
 ^^^^^
 
-The top's registers sit at the end of the ring, so by the time a frame
-reaches the top, every earlier frame has passed every lane. A write to
-``APPLY`` makes the top hold off probes until the engine is idle. The top
-then loads its own working copies and sends an apply command to every lane
-on the command bus, so that the top and all lanes load the shadows in the
-same core cycle. ``APPLY`` reads 0 once this is done.
+The configuration shadows exist only in the top, whose registers sit at the
+end of the ring. A write to ``APPLY`` makes the top hold off probes until
+the engine is idle. The top then loads its own working copies and sends an
+apply command to every lane on the command bus, carrying the shadows'
+values, so that the top and all lanes load the same values in the same core
+cycle. ``APPLY`` reads 0 once this is done.
+
+From the write to ``APPLY`` until it reads 0, the shadows hold and writes to
+them are dropped, so the core samples a stable word across the clock
+crossing. A lane has no configuration shadows, and a frame to
+``WIDTH_LOW``, ``WIDTH_HIGH`` or ``PRED_OPS`` addressed to a lane passes it
+unchanged.
 
 TAP
 ---
@@ -666,7 +675,8 @@ edge.
      - 128
      - ``clk``
      - Row or probe. For control, bit 0 clears the row count and bit 1
-       loads the working copies.
+       loads the working copies from bits 63:32 (low width), 95:64 (high
+       width) and 99:96 (predicate operators).
    * - ``credit_return``
      - out
      - 1

@@ -356,8 +356,10 @@ hierarchy. SLVT cells are at most 35% of the cells.
        reset of one side alone leaves the handshake consistent
    * - ``ring_clk``
      - ``clk``
-     - Shadows of ``WIDTH_LOW``, ``WIDTH_HIGH``, ``PRED_OPS``
-     - Stable while an apply is pending, loaded by the apply command
+     - The top's shadows of ``WIDTH_LOW``, ``WIDTH_HIGH``, ``PRED_OPS``
+     - Held, with writes dropped, from the ``APPLY`` write until the core's
+       acknowledge; sampled once by the command register for the apply
+       command and the top's working copies
    * - ``clk``
      - ``ring_clk``
      - Snapshot values

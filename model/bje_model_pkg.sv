@@ -308,6 +308,78 @@ package bje_model_pkg;
 
   endclass
 
+  // configuration registers of the ring
+  // Only the top holds the shadows. A lane passes a frame to them unchanged, so a read of one
+  // returns the data bytes that were sent.
+
+  class ring_registers;
+
+    config_t shadow;
+    bit apply_pending;
+
+    function new();
+      reset();
+    endfunction
+
+    // ring_rst_n clears the shadows and drops a pending apply
+    function void reset();
+      shadow = '0;
+      apply_pending = 1'b0;
+    endfunction
+
+    function bit configuration(logic [6:0] address);
+      return address inside {REG_WIDTH_LOW, REG_WIDTH_HIGH, REG_PRED_OPS};
+    endfunction
+
+    // the top takes a frame with its own hop count or the broadcast bit
+    function bit top_takes(logic [7:0] route);
+      return route[7] || route == 8'(TOP_RING_HOP);
+    endfunction
+
+    // a whole write frame, as it passes the top
+    function void write(logic [7:0] route, logic [6:0] address, logic [31:0] data);
+      if (!top_takes(route)) begin
+        return;
+      end
+      if (address == REG_APPLY && data[0]) begin
+        apply_pending = 1'b1;
+      end
+      if (apply_pending) begin
+        return;
+      end
+      case (address)
+        REG_WIDTH_LOW: shadow.width_low = data;
+        REG_WIDTH_HIGH: shadow.width_high = data;
+        REG_PRED_OPS: begin
+          shadow.operator0 = data[1:0];
+          shadow.operator1 = data[3:2];
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // APPLY has read 0: the top and every lane hold the shadows as they stood at the APPLY write
+    function config_t apply_done();
+      apply_pending = 1'b0;
+      return shadow;
+    endfunction
+
+    // what a read of a configuration register or of APPLY returns from a node
+    function logic [31:0] read(int node, logic [6:0] address, logic [31:0] sent);
+      if (node != TOP_RING_HOP) begin
+        return configuration(address) ? sent : 'x;
+      end
+      case (address)
+        REG_WIDTH_LOW: return shadow.width_low;
+        REG_WIDTH_HIGH: return shadow.width_high;
+        REG_PRED_OPS: return pred_ops_word(shadow);
+        REG_APPLY: return {31'd0, apply_pending};
+        default: return 'x;
+      endcase
+    endfunction
+
+  endclass
+
   // pairs of a lane for a probe packet, in probe order and then in row order
   function automatic void lane_sequence(engine_model model, row_t probes[$], config_t settings[$],
                                         int lane, ref pair_t expected[$]);

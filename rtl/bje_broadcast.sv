@@ -12,6 +12,9 @@ module bje_broadcast
   input  logic [ROW_BITS-1:0] probe_data,
   input  logic [LANES-1:0] marker_valid,
   input  logic load_valid,
+  input  logic [KEY_BITS-1:0] load_width_low,
+  input  logic [KEY_BITS-1:0] load_width_high,
+  input  logic [3:0] load_pred_ops,
 
   // command register
   output logic [LANES-1:0] cmd_valid,
@@ -28,6 +31,11 @@ module bje_broadcast
     control_data = '0;
     control_data[CONTROL_CLEAR] = clear_valid;
     control_data[CONTROL_APPLY] = load_valid;
+    if (load_valid) begin
+      control_data[CONTROL_WIDTH_LOW +: KEY_BITS] = load_width_low;
+      control_data[CONTROL_WIDTH_HIGH +: KEY_BITS] = load_width_high;
+      control_data[CONTROL_PRED_OPS +: 4] = load_pred_ops;
+    end
   end
 
   always_ff @(posedge clk) begin

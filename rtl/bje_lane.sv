@@ -38,12 +38,8 @@ module bje_lane (
 
   logic           reg_write;
   logic [6:0]     reg_addr;
-  logic [31:0]    reg_write_data;
   logic [31:0]    reg_read_data;
   logic           reg_present;
-  logic [31:0]    width_low_shadow;
-  logic [31:0]    width_high_shadow;
-  logic [3:0]     pred_ops_shadow;
 
   logic           res_credit_taken;
   logic           bist_run_taken;
@@ -90,7 +86,7 @@ module bje_lane (
     .out_data(ring_out_data),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
-    .reg_write_data(reg_write_data),
+    .reg_write_data(),
     .reg_read_data(reg_read_data),
     .reg_present(reg_present)
   );
@@ -100,12 +96,8 @@ module bje_lane (
     .ring_rst_n(ring_node_rst_n),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
-    .reg_write_data(reg_write_data),
     .reg_read_data(reg_read_data),
     .reg_present(reg_present),
-    .width_low_shadow(width_low_shadow),
-    .width_high_shadow(width_high_shadow),
-    .pred_ops_shadow(pred_ops_shadow),
     .clk(clk),
     .rst_n(core_rst_n),
     .row_count(row_count),
@@ -124,9 +116,6 @@ module bje_lane (
     .bist_run(bist_run),
     .bist_stop(bist_stop),
     .row_clear(bist_start || bist_stop),
-    .width_low_shadow(width_low_shadow),
-    .width_high_shadow(width_high_shadow),
-    .pred_ops_shadow(pred_ops_shadow),
     .res_credit_taken(res_credit_taken),
     .bist_run_taken(bist_run_taken),
     .probe_command(probe_command),

@@ -8,9 +8,6 @@ module bje_lane_input (
   input  logic                 bist_run,
   input  logic                 bist_stop,
   input  logic                 row_clear,
-  input  logic [31:0]          width_low_shadow,
-  input  logic [31:0]          width_high_shadow,
-  input  logic [3:0]           pred_ops_shadow,
   output logic                 res_credit_taken,
   output logic                 bist_run_taken,
   output logic                 probe_command,
@@ -94,10 +91,10 @@ module bje_lane_input (
       op0 <= 2'd0;
       op1 <= 2'd0;
     end else if (control_command && command_row[bje_pkg::CONTROL_APPLY]) begin
-      width_low <= width_low_shadow;
-      width_high <= width_high_shadow;
-      op0 <= pred_ops_shadow[1:0];
-      op1 <= pred_ops_shadow[3:2];
+      width_low <= command_row[bje_pkg::CONTROL_WIDTH_LOW +: 32];
+      width_high <= command_row[bje_pkg::CONTROL_WIDTH_HIGH +: 32];
+      op0 <= command_row[bje_pkg::CONTROL_PRED_OPS +: 2];
+      op1 <= command_row[bje_pkg::CONTROL_PRED_OPS + 2 +: 2];
     end
   end
 

@@ -3,12 +3,8 @@ module bje_lane_registers (
   input  logic        ring_rst_n,
   input  logic        reg_write,
   input  logic [6:0]  reg_addr,
-  input  logic [31:0] reg_write_data,
   output logic [31:0] reg_read_data,
   output logic        reg_present,
-  output logic [31:0] width_low_shadow,
-  output logic [31:0] width_high_shadow,
-  output logic [3:0]  pred_ops_shadow,
   input  logic        clk,
   input  logic        rst_n,
   input  logic [10:0] row_count,
@@ -29,29 +25,6 @@ module bje_lane_registers (
   logic [10:0] core_row_count;
   logic [31:0] core_probe_count;
   logic [31:0] core_pair_count;
-
-  // configuration shadows
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      width_low_shadow <= 32'd0;
-      width_high_shadow <= 32'd0;
-      pred_ops_shadow <= 4'd0;
-    end else if (reg_write) begin
-      case (reg_addr)
-        bje_pkg::REG_WIDTH_LOW: begin
-          width_low_shadow <= reg_write_data;
-        end
-        bje_pkg::REG_WIDTH_HIGH: begin
-          width_high_shadow <= reg_write_data;
-        end
-        bje_pkg::REG_PRED_OPS: begin
-          pred_ops_shadow <= reg_write_data[3:0];
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
 
   // snapshot request, ring side
   // a new request waits for the acknowledge of the previous one to fall, so
@@ -105,15 +78,6 @@ module bje_lane_registers (
     case (reg_addr)
       bje_pkg::REG_NODE_INFO: begin
         reg_read_data = bje_pkg::LANE_NODE_INFO;
-      end
-      bje_pkg::REG_WIDTH_LOW: begin
-        reg_read_data = width_low_shadow;
-      end
-      bje_pkg::REG_WIDTH_HIGH: begin
-        reg_read_data = width_high_shadow;
-      end
-      bje_pkg::REG_PRED_OPS: begin
-        reg_read_data = {28'd0, pred_ops_shadow};
       end
       bje_pkg::REG_SNAPSHOT: begin
         reg_read_data = {31'd0, snapshot_complete};

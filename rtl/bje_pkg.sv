@@ -41,6 +41,11 @@ package bje_pkg;
   localparam int CONTROL_CLEAR = 0;
   localparam int CONTROL_APPLY = 1;
 
+  // fields of an apply command, the top's values for every lane
+  localparam int CONTROL_WIDTH_LOW = 32;
+  localparam int CONTROL_WIDTH_HIGH = 64;
+  localparam int CONTROL_PRED_OPS = 96;
+
   // predicate operators
   typedef enum logic [1:0] {
     OP_LT = 2'd0,

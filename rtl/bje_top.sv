@@ -56,6 +56,9 @@ module bje_top
   logic probe_start_allow;
   logic probe_continue_allow;
   logic [KEY_BITS-1:0] width_low;
+  logic [KEY_BITS-1:0] load_width_low;
+  logic [KEY_BITS-1:0] load_width_high;
+  logic [3:0] load_pred_ops;
   logic [KEY_BITS-1:0] width_high;
   logic [LANES-1:0] probe_valid;
   logic [ROW_BITS-1:0] probe_data;
@@ -270,6 +273,9 @@ module bje_top
     .probe_data(probe_data),
     .marker_valid(marker_valid),
     .load_valid(load_valid),
+    .load_width_low(load_width_low),
+    .load_width_high(load_width_high),
+    .load_pred_ops(load_pred_ops),
     .cmd_valid(cmd_valid),
     .cmd_kind(cmd_kind),
     .cmd_data(cmd_data)
@@ -312,6 +318,9 @@ module bje_top
     .ring_ready(ring_ready),
     .width_low(width_low),
     .width_high(width_high),
+    .load_width_low(load_width_low),
+    .load_width_high(load_width_high),
+    .load_pred_ops(load_pred_ops),
     .status({bist_busy, idle, build_valid, overflow, unsorted}),
     .probe_count(probe_count),
     .pair_count(pair_count),

@@ -19,6 +19,9 @@ module bje_top_registers
   output logic ring_ready,
   output logic [KEY_BITS-1:0] width_low,
   output logic [KEY_BITS-1:0] width_high,
+  output logic [KEY_BITS-1:0] load_width_low,
+  output logic [KEY_BITS-1:0] load_width_high,
+  output logic [3:0] load_pred_ops,
 
   // core values for the snapshot
   input  logic [4:0] status,
@@ -41,6 +44,7 @@ module bje_top_registers
   logic apply_pending;
   logic apply_request;
   logic apply_ack_sync;
+  logic apply_request_sync;
 
   logic snapshot_pending;
   logic snapshot_request;
@@ -75,12 +79,14 @@ module bje_top_registers
   );
 
   // shadows
+  // They hold from the APPLY write until the core has loaded them, so the
+  // load takes a stable word; a write in between is dropped.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       width_low_shadow <= '0;
       width_high_shadow <= '0;
       pred_ops_shadow <= '0;
-    end else if (reg_write) begin
+    end else if (reg_write && !apply_pending) begin
       case (reg_addr)
         REG_WIDTH_LOW: width_low_shadow <= reg_write_data;
         REG_WIDTH_HIGH: width_high_shadow <= reg_write_data;
@@ -176,7 +182,12 @@ module bje_top_registers
   end
 
   // core side of the apply
-  bje_sync #(.STAGES(2)) u_apply_request_sync (.clk(clk), .rst_n(1'b1), .d(apply_request), .q(apply_requested));
+  // The request synchronizer has no reset and its source clears only with
+  // the ring domain, so it is read only once the ring reset has been seen
+  // to end; before that it can show an unknown or stale request.
+  bje_sync #(.STAGES(2)) u_apply_request_sync (.clk(clk), .rst_n(1'b1), .d(apply_request), .q(apply_request_sync));
+
+  assign apply_requested = apply_request_sync && ring_ready;
 
   // the ring reset pin is seen here well before the ring domain clears its shadows
   bje_sync #(.STAGES(2)) u_ring_reset_sync (.clk(clk), .rst_n(1'b1), .d(ring_rst_n_async), .q(ring_ready));
@@ -190,6 +201,11 @@ module bje_top_registers
       width_high <= width_high_shadow;
     end
   end
+
+  // the lanes' values, sent with the apply command while the shadows hold
+  assign load_width_low = width_low_shadow;
+  assign load_width_high = width_high_shadow;
+  assign load_pred_ops = pred_ops_shadow;
 
   // core side of the snapshot, free of the core reset so that it answers through one
   bje_sync #(.STAGES(2)) u_snapshot_request_sync (

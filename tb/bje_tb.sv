@@ -22,6 +22,7 @@ module bje_tb;
   random_source ready_source;
   random_source id_source;
   join_scoreboard scoreboard;
+  ring_registers registers;
 
   // clocks
 
@@ -249,7 +250,8 @@ module bje_tb;
   int build_gap = 0;
   int probe_gap = 0;
 
-  task automatic send_rows(input row_t rows[$]);
+  // close low leaves the packet open after the last row, for a pause inside it
+  task automatic send_rows(input row_t rows[$], input bit close = 1'b1);
     for (int index = 0; index < rows.size(); index++) begin
       while (build_gap > 0 && stimulus.percent(build_gap)) begin
         s_build_tvalid = 1'b0;
@@ -257,7 +259,7 @@ module bje_tb;
       end
       s_build_tvalid = 1'b1;
       s_build_tdata = rows[index];
-      s_build_tlast = index == rows.size() - 1;
+      s_build_tlast = close && index == rows.size() - 1;
       @(negedge clk);
       while (!build_fire) begin
         @(negedge clk);
@@ -267,7 +269,7 @@ module bje_tb;
     s_build_tlast = 1'b0;
   endtask
 
-  task automatic send_probes(input row_t probes[$]);
+  task automatic send_probes(input row_t probes[$], input bit close = 1'b1);
     for (int index = 0; index < probes.size(); index++) begin
       while (probe_gap > 0 && stimulus.percent(probe_gap)) begin
         s_probe_tvalid = 1'b0;
@@ -275,7 +277,7 @@ module bje_tb;
       end
       s_probe_tvalid = 1'b1;
       s_probe_tdata = probes[index];
-      s_probe_tlast = index == probes.size() - 1;
+      s_probe_tlast = close && index == probes.size() - 1;
       @(negedge clk);
       while (!probe_fire) begin
         @(negedge clk);
@@ -414,6 +416,9 @@ module bje_tb;
     if (length >= RING_FRAME_BYTES) begin
       ring_sent++;
       ring_expected.push_back(frame);
+      if (write) begin
+        registers.write(route, address, data);
+      end
     end
     for (int index = 0; index < length; index++) begin
       if (index > 0 || !immediate) begin
@@ -448,11 +453,17 @@ module bje_tb;
     ring_wait(number);
   endtask
 
+  localparam logic [31:0] RING_READ_FILL = 32'h5a5a_a5a5;
+
+  // APPLY reading 0 tells the model that the apply has ended
   task automatic ring_read(logic [7:0] route, logic [6:0] address, output logic [31:0] data);
     int number;
-    ring_send(route, 1'b0, address, 32'h5a5a_a5a5, RING_FRAME_BYTES, number);
+    ring_send(route, 1'b0, address, RING_READ_FILL, RING_FRAME_BYTES, number);
     ring_wait(number);
     data = ring_results[number];
+    if (route == 8'(TOP_RING_HOP) && address == REG_APPLY && data === 32'd0) begin
+      void'(registers.apply_done());
+    end
   endtask
 
   task automatic ring_expect(logic [7:0] route, logic [6:0] address, logic [31:0] expected, string what);
@@ -497,11 +508,16 @@ module bje_tb;
     scoreboard.set_config(setting);
   endtask
 
+  // the top's shadows, and every lane passing the frames unchanged
   task automatic check_shadows(config_t setting, string what);
+    if (registers.shadow != setting) begin
+      report_error($sformatf("cycle %0d: %s: register model holds %s, the step expects %s", cycle, what,
+                             config_text(registers.shadow), config_text(setting)));
+    end
     for (int node = 0; node <= TOP_RING_HOP; node++) begin
-      ring_expect(8'(node), REG_WIDTH_LOW, setting.width_low, {what, " WIDTH_LOW"});
-      ring_expect(8'(node), REG_WIDTH_HIGH, setting.width_high, {what, " WIDTH_HIGH"});
-      ring_expect(8'(node), REG_PRED_OPS, pred_ops_word(setting), {what, " PRED_OPS"});
+      ring_expect(8'(node), REG_WIDTH_LOW, registers.read(node, REG_WIDTH_LOW, RING_READ_FILL), {what, " WIDTH_LOW"});
+      ring_expect(8'(node), REG_WIDTH_HIGH, registers.read(node, REG_WIDTH_HIGH, RING_READ_FILL), {what, " WIDTH_HIGH"});
+      ring_expect(8'(node), REG_PRED_OPS, registers.read(node, REG_PRED_OPS, RING_READ_FILL), {what, " PRED_OPS"});
     end
   endtask
 
@@ -747,6 +763,7 @@ module bje_tb;
 
   // frames in flight are lost and the shadows are 0
   function automatic void ring_reset_done();
+    registers.reset();
     ring_expected.delete();
     ring_collect.delete();
     ring_returned = ring_sent;
@@ -882,6 +899,7 @@ module bje_tb;
       "config": return 120000;
       "bist": return 220000;
       "review": return 150000;
+      "second_review": return 300000;
       default: return 100000;
     endcase
   endfunction
@@ -1082,22 +1100,27 @@ module bje_tb;
     ring_send(RING_BROADCAST, 1'b1, REG_WIDTH_LOW, value, RING_FRAME_BYTES, number, 1'b1);
     ring_expected.delete();
     ring_returned = ring_sent;
+    registers.reset();
     repeat (150) begin
       @(posedge ring_clk);
     end
     ring_tolerant = 1'b0;
 
-    // the frame is dropped or taken whole, by every node alike
-    ring_read(8'd0, REG_WIDTH_LOW, first);
+    // the top drops the frame or takes it whole, and every lane passes it on
+    ring_read(8'(TOP_RING_HOP), REG_WIDTH_LOW, first);
     if (first !== 32'd0 && first !== value) begin
       report_error($sformatf("cycle %0d: WIDTH_LOW %h after a write in the first ring cycle, expected 0 or %h", cycle,
                              first, value));
     end
-    for (int node = 1; node <= TOP_RING_HOP; node++) begin
-      ring_expect(8'(node), REG_WIDTH_LOW, first, "WIDTH_LOW alike in every node");
+    if (first === value) begin
+      registers.write(RING_BROADCAST, REG_WIDTH_LOW, value);
+    end
+    for (int node = 0; node < TOP_RING_HOP; node++) begin
+      ring_expect(8'(node), REG_WIDTH_LOW, registers.read(node, REG_WIDTH_LOW, RING_READ_FILL),
+                  "WIDTH_LOW frame through a lane");
     end
     ring_expect(8'(TOP_RING_HOP), REG_WIDTH_HIGH, 32'd0, "WIDTH_HIGH after ring_rst_n");
-    ring_expect(8'd0, REG_PRED_OPS, 32'd0, "PRED_OPS after ring_rst_n");
+    ring_expect(8'(TOP_RING_HOP), REG_PRED_OPS, 32'd0, "PRED_OPS after ring_rst_n");
     ring_expect(8'(TOP_RING_HOP), REG_APPLY, 32'd0, "APPLY after ring_rst_n");
   endtask
 
@@ -1306,9 +1329,10 @@ module bje_tb;
     check_idcode("after all resets");
     ring_expect(8'(TOP_RING_HOP), REG_APPLY, 32'd0, "APPLY after all resets");
     for (int node = 0; node <= TOP_RING_HOP; node += 4) begin
-      ring_expect(8'(node), REG_WIDTH_LOW, 32'd0, "WIDTH_LOW after all resets");
-      ring_expect(8'(node), REG_WIDTH_HIGH, 32'd0, "WIDTH_HIGH after all resets");
-      ring_expect(8'(node), REG_PRED_OPS, 32'd0, "PRED_OPS after all resets");
+      ring_expect(8'(node), REG_WIDTH_LOW, registers.read(node, REG_WIDTH_LOW, RING_READ_FILL), "WIDTH_LOW after all resets");
+      ring_expect(8'(node), REG_WIDTH_HIGH, registers.read(node, REG_WIDTH_HIGH, RING_READ_FILL),
+                  "WIDTH_HIGH after all resets");
+      ring_expect(8'(node), REG_PRED_OPS, registers.read(node, REG_PRED_OPS, RING_READ_FILL), "PRED_OPS after all resets");
     end
     check_snapshot(1'b0, "after all resets");
     random_probes(rows, 60, 20, probes);
@@ -1525,18 +1549,16 @@ module bje_tb;
     repeat (60) begin
       @(posedge ring_clk);
     end
-    ring_expect(8'd0, REG_WIDTH_LOW, 32'd0, "after a frame cut short");
     ring_expect(8'(TOP_RING_HOP), REG_WIDTH_LOW, 32'd0, "after a frame cut short");
     ring_send(RING_BROADCAST, 1'b1, REG_WIDTH_HIGH, 32'h0000_0077, 8, number);
     ring_wait(number);
-    ring_expect(8'd5, REG_WIDTH_HIGH, 32'h0000_0077, "after a frame with two extra bytes");
     ring_expect(8'(TOP_RING_HOP), REG_WIDTH_HIGH, 32'h0000_0077, "after a frame with two extra bytes");
 
-    // a write with a hop count reaches one node only
+    // a write with a hop count reaches one node only, and a lane has no shadow to take it
     ring_write(8'd2, REG_WIDTH_LOW, 32'h0000_0031);
-    for (int node = 0; node <= TOP_RING_HOP; node++) begin
-      ring_expect(8'(node), REG_WIDTH_LOW, node == 2 ? 32'h0000_0031 : 32'd0, "write to lane 2 alone");
-    end
+    ring_write(8'(TOP_RING_HOP + 1), REG_WIDTH_LOW, 32'h0000_0032);
+    ring_write(8'(TOP_RING_HOP), REG_PRED_OPS, 32'h0000_000b);
+    check_shadows(make_config(0, 32'h0000_0077, OP_GE, OP_GT), "writes with a hop count");
     first = make_config(4, 12, OP_GE, OP_LT);
     configure(first);
     check_shadows(first, "broadcast");
@@ -2135,6 +2157,361 @@ module bje_tb;
     end
   endtask
 
+  // cases from the second plan review
+
+  // rows 16n + 3 whose attribute 0 is n, so that a probe's attribute 0 selects the rows from n upwards
+  function automatic void indexed_rows(int count, ref row_t rows[$]);
+    rows.delete();
+    for (int index = 0; index < count; index++) begin
+      rows.push_back(make_row(32'(16 * index + 3), row_id(index), 32'(index), 32'd0));
+    end
+  endfunction
+
+  // under make_config(0, 16 * span + 0..15, OP_GE, OP_GE) the band runs from row first to row first + span
+  function automatic row_t indexed_probe(int first, int match, int index);
+    return make_row(32'(16 * first + 3), probe_id(index), 32'(match), 32'd0);
+  endfunction
+
+  // a probe whose only matches lie in the last group that it streams
+  function automatic row_t last_group_probe(int span, int index);
+    int first;
+    int last;
+    int match;
+    first = stimulus.range(0, ENGINE_ROWS - 1 - span);
+    last = first + span;
+    match = last - last % GROUP_ROWS;
+    if (match < first) begin
+      match = first;
+    end
+    return indexed_probe(first, stimulus.range(match, last), index);
+  endfunction
+
+  // a build offered in a pause of a probe packet waits for its result packet
+  task automatic case_open_join();
+    row_t current[$];
+    row_t next[$];
+    row_t probes[$];
+    row_t head[$];
+    row_t tail[$];
+    int delays[10] = '{0, 1, 2, 3, 4, 6, 9, 14, 40, 150};
+    longint update_cycle;
+    bist_status_t status;
+    configure(make_config(3, 25, OP_GE, OP_LE));
+    build_gap = 0;
+    probe_gap = 0;
+    sorted_rows(stimulus.range(200, 1300), 32'd500, 6, 20, current);
+    send_rows(current);
+    foreach (delays[step]) begin
+      sorted_rows(stimulus.range(200, 1300), 32'(stimulus.range(400, 600)), 6, 20, next);
+      random_probes(current, 11, 12, probes);
+      head = probes[0:9];
+      tail = probes[10:10];
+      ready_percent = step % 3 == 2 ? 40 : 100;
+      first_build_cycle = -1;
+      scoreboard.step_name = $sformatf("build offered %0d cycles into a probe pause", delays[step]);
+      send_probes(head, 1'b0);
+      fork
+        begin
+          wait_cycles(250);
+          send_probes(tail);
+        end
+        begin
+          wait_cycles(delays[step]);
+          send_rows(next);
+        end
+      join
+      if (first_build_cycle <= scoreboard.last_result_cycle) begin
+        report_error($sformatf("cycle %0d: build row offered %0d cycles into a probe pause taken at cycle %0d, before the result packet ended at %0d",
+                               cycle, delays[step], first_build_cycle, scoreboard.last_result_cycle));
+      end
+      current = next;
+    end
+
+    // a build and probes offered together after a build packet: the build wins and the probes join it
+    ready_percent = 100;
+    sorted_rows(stimulus.range(200, 1300), 32'd700, 6, 20, next);
+    random_probes(next, 20, 12, probes);
+    first_build_cycle = -1;
+    fork
+      send_rows(next);
+      send_probes(probes);
+    join
+    if (scoreboard.packet_open && scoreboard.packet_start < first_build_cycle) begin
+      report_error($sformatf("cycle %0d: probe packet opened at cycle %0d, ahead of the build offered with it at %0d", cycle,
+                             scoreboard.packet_start, first_build_cycle));
+    end
+    wait_packet(20000, "probes offered with the next build");
+
+    // BIST requested in a pause of a build packet waits for its last row, then clears the whole build
+    sorted_rows(1200, 32'd800, 6, 20, next);
+    head = next[0:599];
+    tail = next[600:$];
+    send_rows(head, 1'b0);
+    bist_start(update_cycle);
+    wait_cycles(300);
+    bist_read(status);
+    if (status[STATUS_BUSY] !== 1'b0) begin
+      report_error($sformatf("cycle %0d: BIST started in a pause of a build packet, status %h", cycle, status));
+    end
+    send_rows(tail);
+    sorted_rows(stimulus.range(200, 1300), 32'd900, 6, 20, current);
+    random_probes(current, 30, 12, probes);
+    fork
+      send_probes(probes);
+      begin
+        bist_wait(12000, status);
+        expect_bist(status, 1'b1, 1'b0, '0, "run requested inside a build packet");
+        bist_stop();
+        if (scoreboard.packet_open) begin
+          report_error($sformatf("cycle %0d: probe accepted on a build that BIST cleared", cycle));
+        end
+        scoreboard.lanes_cleared();
+        take_snapshot();
+        ring_expect(8'(TOP_RING_HOP), REG_STATUS, {27'd0, 1'b0, 1'b1, 1'b0, scoreboard.model.overflow,
+                                                   scoreboard.model.unsorted}, "STATUS after BIST behind a build");
+        ring_expect(8'(TOP_RING_HOP), REG_ROW_COUNT_BASE, 32'd0, "lane 0 ROW_COUNT after BIST behind a build");
+        ring_expect(8'd0, REG_LANE_ROW_COUNT, 32'd0, "lane 0 ROW_COUNT after BIST behind a build");
+        send_rows(current);
+      end
+    join
+    wait_packet(20000, "probes after BIST behind a build");
+  endtask
+
+  // a lane's done must not overtake a pair from its last streamed group
+  task automatic case_done_order();
+    row_t probes[$];
+    int spans[2] = '{30, 9};
+    foreach (spans[round]) begin
+      configure(make_config(0, 32'(16 * spans[round] + stimulus.range(0, 15)), OP_GE, OP_GE));
+      for (int packet = 0; packet < 24; packet++) begin
+        string what;
+        int count;
+        what = $sformatf("last match in the last group, span %0d, packet %0d", spans[round], packet);
+        count = stimulus.range(0, 6);
+        probes.delete();
+        for (int index = 0; index < count; index++) begin
+          int first;
+          first = stimulus.range(0, ENGINE_ROWS - 1 - spans[round]);
+          probes.push_back(indexed_probe(first, stimulus.percent(50) ? first : first + stimulus.range(0, spans[round]),
+                                         index));
+        end
+        probes.push_back(last_group_probe(spans[round], count));
+        case (stimulus.range(0, 2))
+          0: begin
+            ready_percent = 30;
+            run_probes(probes, what);
+          end
+          1: begin
+            ready_percent = 0;
+            send_probes(probes);
+            wait_cycles(stimulus.range(0, 60));
+            ready_percent = 100;
+            wait_packet(20000, what);
+          end
+          default: begin
+            ready_percent = 100;
+            fork
+              send_probes(probes);
+              begin
+                wait_cycles(stimulus.range(count + 15, count + 40));
+                ready_percent = 0;
+                wait_cycles(stimulus.range(1, 30));
+                ready_percent = 60;
+              end
+            join
+            wait_packet(20000, what);
+          end
+        endcase
+      end
+    end
+    ready_percent = 100;
+  endtask
+
+  // probes that tell apart the widths of race_config, in every lane and across every lane boundary
+  function automatic void race_probes(ref row_t probes[$]);
+    probes.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      probes.push_back(indexed_probe(lane * LANE_ROWS + stimulus.range(20, LANE_ROWS - 40), 0, probes.size()));
+      if (lane < LANES - 1) begin
+        probes.push_back(indexed_probe((lane + 1) * LANE_ROWS - 16, 0, probes.size()));
+      end
+      if (lane > 0) begin
+        probes.push_back(indexed_probe(lane * LANE_ROWS, 0, probes.size()));
+      end
+    end
+  endfunction
+
+  // one bit pattern apart: 0x0ff against 0x100 for the high width, 0 against 16 for the low one
+  function automatic config_t race_config(bit wide);
+    return wide ? make_config(32'h0000_0010, 32'h0000_0100, OP_GE, OP_GE) : make_config(32'd0, 32'h0000_00ff, OP_GE, OP_GE);
+  endfunction
+
+  // a value of one shadow that race_probes tell apart from the same shadow of setting
+  function automatic logic [31:0] race_value(config_t setting, logic [6:0] address);
+    case (address)
+      REG_WIDTH_LOW: return setting.width_low ^ 32'h0000_0010;
+      REG_WIDTH_HIGH: return setting.width_high ^ 32'h0000_01ff;
+      default: return {28'd0, setting.operator1, 2'(OP_LE)};
+    endcase
+  endfunction
+
+  // shadow writes and the apply that follows them, against the core's load
+  task automatic case_apply_race();
+    row_t probes[$];
+    config_t next;
+    logic [6:0] address;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [31:0] shadow;
+    int number;
+    int dropped;
+    int late;
+    int previous;
+
+    // the apply right behind its writes, with the engine idle
+    ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      next = race_config(round % 2 == 0);
+      ring_send(RING_BROADCAST, 1'b1, REG_WIDTH_LOW, next.width_low, RING_FRAME_BYTES, number);
+      ring_send(RING_BROADCAST, 1'b1, REG_WIDTH_HIGH, next.width_high, RING_FRAME_BYTES, number);
+      ring_send(RING_BROADCAST, 1'b1, REG_PRED_OPS, pred_ops_word(next), RING_FRAME_BYTES, number);
+      ring_send(8'(TOP_RING_HOP), 1'b1, REG_APPLY, 32'd1, RING_FRAME_BYTES, number);
+      ring_wait(number);
+      ring_poll(8'(TOP_RING_HOP), REG_APPLY, 32'd0, 40, "apply right behind its writes");
+      scoreboard.set_config(next);
+      race_probes(probes);
+      run_probes(probes, $sformatf("apply right behind its writes, round %0d", round));
+    end
+
+    // one shadow written while the apply waits for the result packet, at a swept point of the drain
+    // The result port opens 80 cycles after the apply frame has returned, so that the early writes
+    // reach the top well before the load. An APPLY read right behind the write tells whether the write
+    // reached the top while the apply was pending. If it reads 0, the write may have landed on either
+    // side of the load.
+    previous = -1;
+    dropped = 0;
+    late = 0;
+    for (int delay = 0; delay <= 160; delay += 8) begin
+      next = race_config((delay / 8) % 2 == 1);
+      address = 7'(REG_WIDTH_LOW + (delay / 8) % 3);
+      value = race_value(next, address);
+      write_shadows(next);
+      race_probes(probes);
+      ready_percent = 0;
+      send_probes(probes);
+      request_apply();
+      fork
+        begin
+          wait_cycles(delay);
+          ring_send(RING_BROADCAST, 1'b1, address, value, RING_FRAME_BYTES, number);
+          ring_send(8'(TOP_RING_HOP), 1'b0, REG_APPLY, RING_READ_FILL, RING_FRAME_BYTES, number);
+          ring_wait(number);
+        end
+        begin
+          wait_cycles(80);
+          ready_percent = 100;
+        end
+      join
+      wait_packet(20000, previous < 0 ? "probes ahead of the first racing write"
+                                      : $sformatf("probes after a racing write %0d cycles into the drain", previous));
+      ring_poll(8'(TOP_RING_HOP), REG_APPLY, 32'd0, 40, "apply with a racing write");
+
+      // every copy loads the values written before APPLY
+      scoreboard.set_config(next);
+      kept = registers.read(TOP_RING_HOP, address, RING_READ_FILL);
+      ring_read(8'(TOP_RING_HOP), address, shadow);
+      if (ring_results[number] === 32'd1) begin
+        dropped++;
+        if (shadow !== kept) begin
+          report_error($sformatf("cycle %0d: shadow %h reads %h after a write while APPLY read 1, expected %h", cycle,
+                                 address, shadow, kept));
+        end
+      end else if (shadow === value) begin
+        late++;
+        registers.write(RING_BROADCAST, address, value);
+      end else if (shadow !== kept) begin
+        report_error($sformatf("cycle %0d: shadow %h reads %h after a write racing the end of the apply, expected %h or %h",
+                               cycle, address, shadow, kept, value));
+      end
+      previous = delay;
+    end
+    race_probes(probes);
+    run_probes(probes, $sformatf("probes after a racing write %0d cycles into the drain", previous));
+    $display("bench: racing writes dropped while APPLY read 1: %0d, taken after the apply: %0d", dropped, late);
+    if (dropped == 0) begin
+      report_error("no racing write reached the top while the apply was pending");
+    end
+
+    // after APPLY reads 0, writes and an apply take effect again
+    configure(race_config((previous / 8) % 2 == 0));
+    race_probes(probes);
+    run_probes(probes, "configuration written after the racing applies");
+  endtask
+
+  // the end marker takes no credit, over more joins than a lane has credits, each with a full queue
+  task automatic case_marker_credit();
+    row_t probes[$];
+    int lane;
+    int throttled;
+    int burst;
+    int first_burst;
+    configure(make_config(0, 16 * 20 + 8, OP_GE, OP_GE));
+    lane = stimulus.range(0, LANES - 1);
+    throttled = 0;
+    first_burst = 0;
+    for (int packet = 0; packet < 66; packet++) begin
+      probes.delete();
+      for (int index = 0; index < 90; index++) begin
+        int first;
+        first = lane * LANE_ROWS + stimulus.range(0, LANE_ROWS - 22);
+        probes.push_back(indexed_probe(first, first + 20, index));
+      end
+      ready_percent = packet % 4 == 3 ? 50 : 100;
+      send_probes(probes);
+
+      // the port is held off only when the lane's credits have run out, so a hold-off before the last
+      // probe means that the marker follows a full queue
+      burst = 1;
+      while (burst < scoreboard.records.size()
+             && scoreboard.records[burst].accepted == scoreboard.records[burst - 1].accepted + 1) begin
+        burst++;
+      end
+      if (burst < probes.size()) begin
+        throttled++;
+      end
+
+      // the probes taken before the first hold-off count the lane's credits, which must not shrink
+      if (packet == 0) begin
+        first_burst = burst;
+      end else if (burst < first_burst - 2) begin
+        report_error($sformatf("cycle %0d: packet %0d took %0d probes for lane %0d before a hold-off, the first took %0d",
+                               cycle, packet, burst, lane, first_burst));
+      end
+      wait_packet(20000, $sformatf("end marker behind a full queue in lane %0d, packet %0d", lane, packet));
+    end
+    $display("bench: lane %0d ran out of credits in %0d of 66 probe packets", lane, throttled);
+    if (throttled <= QUEUE_DEPTH) begin
+      report_error($sformatf("only %0d of 66 probe packets ran lane %0d out of credits", throttled, lane));
+    end
+    ready_percent = 100;
+  endtask
+
+  task automatic indexed_build();
+    row_t rows[$];
+    indexed_rows(ENGINE_ROWS, rows);
+    build_gap = 0;
+    send_rows(rows);
+  endtask
+
+  task automatic test_second_review();
+    power_up();
+    case_open_join();
+    indexed_build();
+    case_done_order();
+    case_marker_credit();
+    case_apply_race();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2144,6 +2521,26 @@ module bje_tb;
       "config": test_config();
       "bist": test_bist();
       "review": test_review();
+      "second_review": test_second_review();
+      "open_join": begin
+        power_up();
+        case_open_join();
+      end
+      "done_order": begin
+        power_up();
+        indexed_build();
+        case_done_order();
+      end
+      "apply_race": begin
+        power_up();
+        indexed_build();
+        case_apply_race();
+      end
+      "marker_credit": begin
+        power_up();
+        indexed_build();
+        case_marker_credit();
+      end
       default: report_error({"unknown test ", name});
     endcase
     wait_cycles(20);
@@ -2169,6 +2566,7 @@ module bje_tb;
     id_step = {id_source.next()[19:1], 1'b1};
     id_offset = id_source.next()[19:0];
     scoreboard = new();
+    registers = new();
     ring_phase = 0.3 + 4.4 * real'(stimulus.range(0, 1000)) / 1000.0;
     tck_phase = 0.7 + 18.6 * real'(stimulus.range(0, 1000)) / 1000.0;
     watchdog_ns = test_watchdog(test_name) * clk_period;
