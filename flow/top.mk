@@ -26,7 +26,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' \
 	TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
 
-TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk $(TOP_ROUTED_LANE_LIBS) \
+# the tree, routing and final stages take eight threads
+TOP_LATE_CORES := 8
+TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk NUM_CORES=$(TOP_LATE_CORES) $(TOP_ROUTED_LANE_LIBS) \
 	TOP_LANE_GDS=$(abspath $(LANE_RESULTS)/6_final.gds)
 
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_LANE_LIB_SLOW) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
