@@ -1526,6 +1526,10 @@ module bje_tb;
     int position;
     int first_read;
     logic [31:0] previous_key;
+    logic [31:0] kept_probes[LANES];
+    logic [31:0] kept_pairs[LANES];
+    logic [31:0] kept_top_probes;
+    logic [31:0] kept_top_pairs;
     power_up();
 
     // counters, row counts and status before any build
@@ -1635,6 +1639,38 @@ module bje_tb;
     random_probes(rows, 100, 10, probes);
     run_join(rows, probes, "full build");
     check_snapshot(1'b0, "full build");
+
+    // a read of SNAPSHOT, direct or broadcast, leaves the last snapshot in place
+    for (int lane = 0; lane < LANES; lane++) begin
+      kept_probes[lane] = scoreboard.lane_probes[lane];
+      kept_pairs[lane] = scoreboard.lane_pairs[lane];
+    end
+    kept_top_probes = scoreboard.probes_accepted;
+    kept_top_pairs = scoreboard.pairs_transferred;
+    probes.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      probes.push_back(lane_probe(lane, lane));
+    end
+    run_probes(probes, "one probe in every lane after a snapshot");
+    for (int node = 0; node <= TOP_RING_HOP; node++) begin
+      ring_expect(8'(node), REG_SNAPSHOT, 32'd1, "SNAPSHOT read after traffic");
+    end
+    ring_expect(RING_BROADCAST, REG_SNAPSHOT, RING_READ_FILL, "broadcast read of SNAPSHOT");
+    repeat (40) begin
+      @(posedge ring_clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (scoreboard.lane_probes[lane] == kept_probes[lane] || scoreboard.lane_pairs[lane] == kept_pairs[lane]) begin
+        report_error($sformatf("lane %0d took no probe or sent no pair between the snapshot and the reads", lane));
+      end
+      ring_expect(8'(lane), REG_LANE_PROBE_COUNT, kept_probes[lane],
+                  $sformatf("lane PROBE_COUNT %0d after reads of SNAPSHOT", lane));
+      ring_expect(8'(lane), REG_LANE_PAIR_COUNT, kept_pairs[lane],
+                  $sformatf("lane PAIR_COUNT %0d after reads of SNAPSHOT", lane));
+    end
+    ring_expect(8'(TOP_RING_HOP), REG_PROBE_COUNT, kept_top_probes, "top PROBE_COUNT after reads of SNAPSHOT");
+    ring_expect(8'(TOP_RING_HOP), REG_PAIR_COUNT, kept_top_pairs, "top PAIR_COUNT after reads of SNAPSHOT");
+    check_snapshot(1'b0, "write of SNAPSHOT after the reads");
   endtask
 
   // TAP and memory BIST
