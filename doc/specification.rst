@@ -85,11 +85,12 @@ Top units
        lanes report ``res_done`` and the tree is empty.
    * - Configuration
      - On an apply, holds off probes until the engine is idle and then sends
-       the control command that loads the working copies in the top and the
-       lanes in one core cycle.
+       the control command, carrying the shadows' values, that loads the
+       working copies in the top and the lanes in one core cycle.
    * - Ring node
-     - The top's registers (``APPLY``, ``STATUS``, counters, first keys and
-       row counts of the lanes), last on the ring.
+     - The top's registers (the configuration shadows, ``APPLY``,
+       ``STATUS``, counters, first keys and row counts of the lanes), last on
+       the ring.
    * - TAP
      - IEEE 1149.1 controller with ``IDCODE``, ``BYPASS``,
        ``MBIST_CONTROL`` and ``MBIST_STATUS``.
@@ -110,7 +111,8 @@ Lane units
    * - Command input
      -
      - Registers the command bus. Writes build rows at the row count and
-       loads the working copies of the widths and operators on an apply.
+       loads the working copies of the widths and operators from the
+       apply command, which carries the top's shadows.
    * - Probe queue
      - two ``fakeregfile_64x64``
      - 64 probes, the low and high halves of a probe in separate macros.
@@ -134,7 +136,7 @@ Lane units
        that reading them in turn restores the order.
    * - Ring node
      -
-     - Shadow registers, snapshot counters, ``NODE_INFO``.
+     - Snapshot counters, ``NODE_INFO``.
    * - BIST
      -
      - March engine for the ten macros at ``clk``, through the BIST mux in
@@ -695,3 +697,13 @@ check that measures each target.
    * - No control output unknown after reset
      -
      - Project four-state simulation (Icarus)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d952f7d``, the last change to ``rtl/``. It
+holds the configuration shadows in the top through an apply and reads the
+apply request only once the ring reset has ended, both found by the first
+full pass of both levels. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is recorded with the run that
+shows it.

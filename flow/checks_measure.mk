@@ -27,6 +27,10 @@ MEASURE_IDEAL_CLOCKS := 0
 endif
 MEASURE_LOGS := $(MEASURE_WORK)/$(MEASURE_STAGE)
 
+# The tree builder's dummy loads (clkload*) balance a leaf with their input
+# and drive no net, so their outputs carry no parasitics.
+export MEASURE_UNANNOTATED ?= clkload*/Y */clkload*/Y
+
 # Liberty of a corner as the lane's flow reads it: the platform's
 # SLOW_LIB_FILES or FAST_LIB_FILES, with the macros
 measure_libs = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -75,10 +75,10 @@ $(TOP_FLOW)/place.sum: FORCE
 $(TOP_FLOW)/cts.sum: FORCE | lane-abstract
 	$(call top_summary,cts,$(TOP_CTS_INPUTS))
 
-$(TOP_FLOW)/route.sum: FORCE
+$(TOP_FLOW)/route.sum: FORCE | $(TOP_FLOW)/cts.done
 	$(call top_summary,route,$(TOP_ROUTE_INPUTS))
 
-$(TOP_FLOW)/final.sum: FORCE | lane-final
+$(TOP_FLOW)/final.sum: FORCE | lane-final $(TOP_FLOW)/route.done
 	$(call top_summary,final,$(TOP_FINAL_INPUTS))
 
 $(TOP_FLOW)/check.sum: FORCE

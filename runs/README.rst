@@ -64,3 +64,27 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not routed
      - not run
      - 150,588 with the lanes
+   * - lane-cts-1
+     - clock tree trials
+     - +96.5
+     - 0
+     - +10.0 (repair margin)
+     - not routed
+     - not run
+     - 9,385
+   * - lane-route-1
+     - GDS
+     - +102.9 (extracted)
+     - 0
+     - +2.7 (FF)
+     - 0 at global route
+     - 2 router markers
+     - 9,498
+   * - lane-signoff-1
+     - whole sign-off, SIGNOFF OPEN
+     - +102.9
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0 (kit deck)
+     - 9,498

@@ -2,7 +2,7 @@ lane-cts-1: the lane's clock tree and the SRAM clock pins
 ==========================================================
 
 Clock tree trials on the placed lane of lane-place-2 (RTL before the apply
-change of lane-place-3), each judged on the register and SRAM clock
+change of lane-route-1), each judged on the register and SRAM clock
 arrivals at SS with placement parasitics. The tree runs on M4 and M5 with
 the clock wire resistance set to M5's (``set_wire_rc -clock -layer M5``).
 

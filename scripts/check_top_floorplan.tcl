@@ -149,6 +149,8 @@ if {$hub_east < [ord::microns_to_dbu 148.0]} {
 }
 puts [format "outline: side %.2f um, strip %.2f um, channel %.2f um, hub %.2f um" [um $side] [um $strip] [um $channel] [um $hub_east]]
 
+set pin_boxes {}
+
 # pins by side: streams, ring and core clock on the hub's west edge; results, tap and scan on its south edge
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -173,6 +175,25 @@ foreach bterm [$block getBTerms] {
       if {[[$box getTechLayer] getRoutingLevel] > [[$tech findLayer M7] getRoutingLevel]} {
         fail "port $name is on [[$box getTechLayer] getName], above M7"
       }
+      if {[$box xMin] < 0 || [$box yMin] < 0} {
+        fail "port $name lies outside the die"
+      }
+      lappend pin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+    }
+  }
+}
+
+# no two pins on one spot
+set pin_boxes [lsort -index 2 -integer [lsort -index 1 -integer $pin_boxes]]
+for {set first 0} {$first < [llength $pin_boxes]} {incr first} {
+  lassign [lindex $pin_boxes $first] layer x0 y0 x1 y1 name
+  for {set second [expr {$first + 1}]} {$second < [llength $pin_boxes]} {incr second} {
+    lassign [lindex $pin_boxes $second] other_layer ox0 oy0 ox1 oy1 other
+    if {$oy0 >= $y1} {
+      break
+    }
+    if {$layer eq $other_layer && $ox0 < $x1 && $x0 < $ox1 && $oy0 < $y1 && $y0 < $oy1} {
+      fail "ports $name and $other overlap"
     }
   }
 }

@@ -18,12 +18,22 @@ def main():
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
     view.load_layout(gds_path, False)
     view.max_hier()
-    view.zoom_fit()
+
+    # metal only, M1 to M9 of the ASAP7 layer map
+    metals = {19, 20, 30, 40, 50, 60, 70, 80, 90}
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        node.visible = node.source_layer in metals
+        layers.next()
 
     # the picture keeps the layout's aspect ratio
-    box = view.box()
+    box = view.active_cellview().cell.dbbox()
+    view.zoom_box(box)
     height = max(1, int(width * box.height() / box.width()))
     view.save_image(png_path, width, height)
     if not os.path.isfile(png_path):

@@ -64,3 +64,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the flow after synthesis"
+
+# crossings between clk and ring_clk, all in the lane's ring registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.snapshot_ack", "u_registers.snapshot_request"]
+reason = "four-phase snapshot handshake, each direction through a two-stage bje_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_row_count", "u_registers.core_probe_count", "u_registers.core_pair_count"]
+to = ["u_registers.ring_row_count", "u_registers.ring_probe_count", "u_registers.ring_pair_count"]
+reason = "the core copy holds from its acknowledge until the next request, and the ring side loads it only on the synchronized acknowledge"

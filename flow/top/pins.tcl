@@ -45,13 +45,17 @@ foreach name $names {
 
 set margin 2.0
 set step [expr {($half - 2 * $margin) / ([llength $west] - 1)}]
+set index 0
 foreach name $west {
-  set y [expr {$margin + [lsearch $west $name] * $step}]
+  set y [expr {$margin + $index * $step}]
   place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.4 0.024} -force_to_die_boundary
+  incr index
 }
 set step [expr {($hub_east - 2 * $margin) / ([llength $south] - 1)}]
+set index 0
 foreach name $south {
-  set x [expr {$margin + [lsearch $south $name] * $step}]
+  set x [expr {$margin + $index * $step}]
   place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.4} -force_to_die_boundary
+  incr index
 }
 utl::info FLW 522 "[llength $west] pins on the west edge below $half um, [llength $south] on the south edge west of [format %.3f $hub_east] um"
