@@ -39,8 +39,8 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 	$(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl)
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl
-TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk
-TOP_FINAL_INPUTS = $(TOP_FLOW)/route.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk
+TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk
+TOP_FINAL_INPUTS = $(TOP_FLOW)/route.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
 .PHONY: top-synth top-gate top-place top-cts top-grt top-route top-final top-check top-bumps top-gate-again top-check-again top-check-cases FORCE
@@ -72,7 +72,7 @@ $(TOP_FLOW)/place.sum: FORCE
 	@test -n '$(TOP_LANE_LIB_FAST)' || { echo '$@: no fast lane Liberty'; exit 1; }
 	$(call top_summary,$(TOP_LANE_LEF),$(TOP_PLACE_INPUTS))
 
-$(TOP_FLOW)/cts.sum: FORCE | lane-abstract
+$(TOP_FLOW)/cts.sum: FORCE | lane-abstract $(TOP_FLOW)/place.done
 	$(call top_summary,cts,$(TOP_CTS_INPUTS))
 
 $(TOP_FLOW)/route.sum: FORCE | $(TOP_FLOW)/cts.done
@@ -106,16 +106,16 @@ $(TOP_FLOW)/cts.done: $(TOP_FLOW)/cts.sum $(TOP_FLOW)/place.done
 
 # global route alone, where routing ideas are judged
 top-grt: $(TOP_FLOW)/cts.done
-	$(TOP_LATE_ORFS) do-5_1_grt
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/routing.mk do-5_1_grt
 
 $(TOP_FLOW)/route.done: $(TOP_FLOW)/route.sum $(TOP_FLOW)/cts.done
-	$(TOP_LATE_ORFS) do-route
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/routing.mk do-route
 	touch $@
 
 # final database, netlist, SPEF and the GDS with the lanes merged in
 $(TOP_FLOW)/final.done: $(TOP_FLOW)/final.sum $(TOP_FLOW)/route.done
-	$(TOP_LATE_ORFS) do-finish
-	$(TOP_LATE_ORFS) do-gds
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/routing.mk do-finish
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/routing.mk do-gds
 	touch $@
 
 $(TOP_FLOW)/check.done: $(TOP_FLOW)/check.sum $(TOP_FLOW)/place.done
