@@ -88,3 +88,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 0 (kit deck)
      - 9,498
+   * - top-route-1
+     - global route, overflow
+     - +0.48 (after the tree)
+     - 0
+     - +10.0 (repair margin)
+     - 2,748
+     - not run
+     - 150,788 with the lanes

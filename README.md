@@ -9,61 +9,97 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top placed, run top-place-4](runs/top-place-4.png)
+![bje_lane routed, run lane-route-1](runs/lane-route-1.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and the flow
-through placement exist at both levels; clock trees, routing, GDS and the
-whole sign-off run come next. `signoff/pending` lists every check that a
-whole run fails today and why.
+The design is not signed off. The lane has been taken to GDS and through a
+whole sign-off run, which gives SIGNOFF OPEN with three open checks. The top
+has its clock tree; its first global route overflowed and the second is the
+next run, so the top has no routed database, GDS or whole sign-off run yet. `signoff/pending` lists every miss with its figure and run. The
+RTL is frozen at commit `d952f7d` (see the specification, section RTL
+freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload` on RTL |
-| Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` on RTL |
+| Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload`, lane-signoff-1 |
+| Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload`, lane-signoff-1 |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
+| Setup slack at SS, lane | not negative | +102.9 ps | lane-signoff-1 |
+| Hold slack at FF, lane | not negative | +2.7 ps | lane-signoff-1 |
+| Setup and hold slack, top | not negative | +0.48 ps and +10 ps after the tree, placement parasitics | top-route-1 |
+| Flat timing of the hierarchy, SS and FF | not negative | not run: no routed top | |
+| Skew within a lane | at most 80 ps | 82.5 ps at SS, 44.3 ps at FF (miss) | lane-route-1 |
+| Skew across the hierarchy | at most 100 ps | not run: no routed top | |
+| SLVT cells | at most 35% | lane 30.0%, top 23.0% placed | lane-place-2, top-place-4 |
+| Lane utilization | 54% at start | 54.1% placed, 55.1% final | lane-route-1 |
+| Gaps between lanes, channel | at most 12 um | 11.664 um, 11.88 um | top-route-1 (floorplan check) |
+| Static IR drop, lane | at most 0.6% | 1.054% VDD, 1.042% VSS (miss) | lane-signoff-1 |
+| Static IR drop, top | at most 1.8% | not run: no routed top | |
+| Virus power | | lane 64.8 mW; top not run | lane-signoff-1 |
+| DRC, LVS | kit decks | lane clean; top not run | lane-signoff-1 |
+| Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, top 30 and 20 | signoff mutants |
+| Scan shift, every chain at 100 MHz | passes | lane final netlist passes; the top passed only on a placed database before the RTL freeze | lane-route-1 |
+| No control output unknown after reset | passes | passes | four-state reset simulation |
 | Lane cells at first synthesis | 24,000 planned | 14,665 (10 macros) | lane-place-1 |
 | Top cells at synthesis, lanes as blocks | 16,000 planned | 42,961 | top-place-4 |
-| Lane setup slack at SS, placed | no worse than -50 ps | +103 ps | lane-place-2 |
-| Top setup slack at SS, placed | no worse than -50 ps | +15 ps | top-place-4 |
-| Lane utilization at start | 54% | 54.4% placed | lane-place-2 |
-| Gaps between lanes | at most 12 um | 11.664 um, channel 11.88 um | top-place-1 |
-| SLVT cells | at most 35% | lane 30.0%, top 23.0% | lane-place-2, top-place-4 |
-| RTL lines and branches covered | at least 90% | 99.8% | bench, signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | top 30 and 20, lane 30 and 19 | signoff mutants |
-| Skew, IR drop, DRC, LVS, hold | see specification | not yet run | |
 
 The lane's cell count is well below the plan's estimate because the comparator
 array, the largest unit, is already at its planned width of four rows a cycle
 (`ROWS_PER_CYCLE` = 4); smaller values would only lower the count further and
 would halve the streaming rate. The top is over its estimate mainly through
 the eight result FIFOs in front of the merge (eight pairs each) and the merge
-itself. Neither level was padded or cut.
+itself. Neither level was padded or cut. SRAM figures rest on the kit's
+typical-only macro views and are estimates.
+
+Known weaknesses: one mutant survives in the lane (`res_done` forced high
+while the lane is empty), which no port of the top shows; the lane's two M4
+router markers and its scan-out ports without buffers are open; the IR maps
+in `runs/` are the maps before the hot-spot work.
+
+## Power sources
+
+The top is fed from bumps on a 50 um grid, VDD and VSS alternating. Each bump
+is modelled by its footprint on the M9 straps: `make top-bumps` runs
+`flow/top/bumps.tcl`, which reads the grid and writes, for each bump, three
+points on each M9 strap of its net under the 16 um pad. Those points are the
+`[power]` sources in `signoff/bje_top.toml`. The lane is fed at its M6 supply pins, where the top's
+M7 straps land.
 
 ## Tools
 
 - `signoff` (the installed sign-off command): the project's sign-off. Only
   SIGNOFF PASS from a whole run at both levels signs the design off.
-- OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`), the ASAP7
-  platform, Verilator 5, Tcl 8.6, Python 3 with the `klayout` module for the
-  layout pictures.
+- OpenROAD-flow-scripts with OpenROAD, Yosys and OpenSTA (`$FLOW_HOME`), the
+  ASAP7 platform, Verilator 5, Icarus Verilog, Tcl 8.6, Python 3 with NumPy
+  and the `klayout` module for pictures and the scan and reset benches.
 
 ## Building
 
     make bench          # lock, design and bench checks at both levels
-    make lane-place     # lane through detailed placement (build/lane)
-    make lane-abstract  # lane LEF and Liberty for the top
-    make top-place      # top through detailed placement (build/top_flow)
+    make lane-abstract  # lane to GDS, with its LEF and Liberty per corner
+    make top-final      # top to GDS (build/top_flow)
     make lane-check top-check   # floorplan and scan checks on the placed levels
     make early          # signoff --early at both levels
+    make signoff        # both levels to GDS, the whole sign-off and the project's scripts
 
-`bash .ci/run` is the test command: the bench and mutants at both levels, the
-lane through placement with its gate and floorplan check (each also run on a
-damaged input, which must fail), and `signoff run --early` at both levels.
+The project's own scripts run from `make signoff` or one by one:
+`scan-sim-lane`, `scan-sim-top` (scan shift through every chain at 100 MHz),
+`reset-sim` (four-state Icarus simulation of the top with its lanes),
+`measure-lane`, `measure-top` (skew, SLVT share, utilization, channels) and
+`flat-timing CORNER=slow|fast MODE=func|shift` (the whole hierarchy in sta,
+each lane's SPEF by instance). `scan-sim-cases`, `reset-sim-cases` and
+`measure-cases` run them on damaged inputs from `tests/cases/`, which must
+fail.
+
+`bash .ci/run` is the test command: the bench, coverage and mutants at both
+levels, the lane through placement with its gate and floorplan check (each
+also run on a damaged input, which must fail), the top placed against the
+placed lane's views, and `signoff run --early` at both levels.
 
 `build/` is meant to be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
