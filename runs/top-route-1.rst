@@ -43,8 +43,11 @@ Global routing overflowed::
 
 Of the 2,035 congested gcells in the report, 1,065 lie in the 50 um square
 east of the hub at the south edge, and most of the rest in the next squares
-north and east, every one with capacity 0 and usage 1, where nets turn into
-the lanes' M5 pins just inside the abstract's blockage. The next run lowers
-the layer derating from 0.5 to 0.2, which gives the 16.2 um south strip back
-a quarter of its tracks, and lets global routing end with congestion so
-that the detailed router makes those turns on the pins.
+north and east. 1,453 of them have capacity 0 and usage 1, where nets turn
+into the lanes' M5 pins just inside the abstract's blockage; the rest are
+one track over in gcells of about 20 tracks. The next run lets
+global routing end with that congestion, so that the detailed router makes
+those turns on the pins. A lower layer derating was tried in the same run
+and had no effect: the platform's global-route script sets its own
+adjustment of 0.25 on every layer, so ``ROUTING_LAYER_ADJUSTMENT`` never
+reached the router, and the setting was taken out again.
