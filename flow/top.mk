@@ -38,7 +38,7 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 	flow/sdc/bje_top.sdc $(addprefix flow/top/,$(TOP_PLACE_HOOKS)) \
 	$(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl)
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
-	flow/top/pre_cts.tcl flow/top/post_cts.tcl
+	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/lane_clock.tcl
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
 TOP_FINAL_INPUTS = $(TOP_FLOW)/route.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk

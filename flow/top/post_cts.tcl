@@ -2,6 +2,9 @@
 # now that the tree exists, and timing is repaired against it.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+# the lanes' clock trunks, balanced to the registers beside each lane
+lane_clock::build
+global_connect
 estimate_parasitics -placement
 repair_timing_helper
 # the placement stage's DETAIL_PLACEMENT_ARGS, which this stage does not see

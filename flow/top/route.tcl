@@ -32,7 +32,7 @@ dict for {lane count} $counts {
 set ::merge_anchors {}
 set scale [$block getDbUnitsPerMicron]
 set anchor_x [expr {int(100.0 * $scale)}]
-set anchor_y [expr {int(60.0 * $scale)}]
+set anchor_y [expr {int(82.0 * $scale)}]
 set step [expr {int(1.0 * $scale)}]
 set index 0
 foreach inst [$block getInsts] {
@@ -58,10 +58,13 @@ utl::info FLW 512 "$index merge FIFO control flip-flops held in the hub"
 # hub and only the write from the route registers crosses the strip. Left
 # free, the storage followed the route registers, and the read path from
 # lane 7's strip back to the hub missed by 412 ps at global route (run
-# top-route-2).
+# top-route-2). A flip-flop every third row, not every second, leaves the
+# storage at about half the rows' area: at every second row its 10 um bins
+# stood at 66 to 77% after placement, which the detailed router's first
+# pass left with 30,810 violations, most on M2 (run top-place-6).
 set columns_per_lane 6
 set column_pitch [expr {int(2.16 * $scale)}]
-set row_pitch [expr {int(0.54 * $scale)}]
+set row_pitch [expr {int(0.81 * $scale)}]
 set storage_x [expr {int(20.0 * $scale)}]
 set storage_y [expr {int(8.1 * $scale)}]
 set storage_count 0

@@ -1,0 +1,392 @@
+# The lanes' clock pins get a trunk of their own, outside the tree builder.
+#
+# Left on the clock nets, the lane pins became the sinks of a macro tree
+# whose buffers the builder could not put over the lanes, so that one net ran
+# 290 um over lane 4 and another 200 um along the strip to three lanes; the
+# pins were reached at 221 to 564 ps (fast corner, estimated) against a median
+# of 421 ps at the top's registers, each lane then adds 101 to 145 ps of its
+# own, and the repair put 7,517 hold buffers in front of the lanes' inputs
+# (run top-place-6).
+#
+# So the pins are taken off their clock nets before the tree is built, and
+# after it each clock gets a trunk from the tree's root buffer: down the hub's
+# east side to the strip and along it under lanes 3 to 7, and up to the
+# channel and along it under lanes 0 to 2, a buffer every 100 um at most, with
+# a driver beside each lane pin. Each lane's feed is then padded with buffers
+# until the pin's arrival, at the slow corner, lies a set offset before the
+# median arrival at the top's registers that drive or sample that lane. The
+# offset sits inside the window that the lane's views allow: the lane's hold
+# times (up to 118 ps at the slow corner, 88 ps at the fast) bound the pin
+# from above, its clock-to-output times (322 ps slow, 190 ps fast) from below.
+
+source [file join [file dirname [info script]] route_registers.tcl]
+
+namespace eval lane_clock {
+  variable clocks {clk ring_clk}
+  variable trunk_master BUFx12_ASAP7_75t_L
+  variable driver_master BUFx12_ASAP7_75t_L
+  variable pad_master BUFx4_ASAP7_75t_L
+  # slow corner, in ps: the pin this much before its registers' median
+  variable offset 160.0
+  variable tolerance 10.0
+  # one trunk buffer a lane pitch (73.9 um): at 60 um, lane 7's pin came
+  # 109 ps after its target at the slow corner
+  variable spacing 100.0
+  variable detached {}
+  variable report {}
+
+  proc um {value} {
+    return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+  }
+
+  proc to_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+
+  proc lanes {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && [regexp {^u_lane_(\d+)$} [$inst getName] -> index]} {
+        dict set found $index $inst
+      }
+    }
+    if {[lsort -integer [dict keys $found]] ne {0 1 2 3 4 5 6 7}} {
+      utl::error FLW 531 "lane clock: expected lanes u_lane_0 to u_lane_7, found [lsort [dict keys $found]]"
+    }
+    return $found
+  }
+
+  # before the tree: take the lane pins off their clock nets
+  proc detach {} {
+    variable clocks
+    variable detached
+    set detached {}
+    dict for {index inst} [lanes] {
+      foreach clock $clocks {
+        set iterm [$inst findITerm $clock]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          utl::error FLW 532 "lane clock: [$inst getName]/$clock is not connected"
+        }
+        set net [$iterm getNet]
+        if {[$net getName] ne $clock} {
+          utl::error FLW 533 "lane clock: [$inst getName]/$clock is on [$net getName], not on $clock"
+        }
+        $iterm disconnect
+        lappend detached [list $index $clock]
+      }
+    }
+    utl::info FLW 534 "lane clock: [llength $detached] lane clock pins taken off their nets"
+  }
+
+  # the tree builder's root buffer of a clock: the first buffer named
+  # clkbuf_* on the way from the port
+  proc root_buffer {clock} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+          return $inst
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      if {$next eq "" || $next eq "NULL"} {
+        break
+      }
+      set net $next
+    }
+    utl::error FLW 535 "lane clock: no root buffer found below the port $clock"
+  }
+
+  proc center {inst} {
+    set box [$inst getBBox]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+
+  proc add_buffer {master_name name input_net x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 536 "lane clock: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    set width [$master getWidth]
+    set height [$master getHeight]
+    $inst setLocation [expr {[um $x] - $width / 2}] [expr {[um $y] - $height / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+  }
+
+  proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+  }
+
+  # points from (x0, y0) to (x1, y1) on a straight line, no two more than
+  # the spacing apart, the start left out and the end kept
+  proc steps {x0 y0 x1 y1} {
+    variable spacing
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $spacing)))}]
+    set points {}
+    for {set i 1} {$i <= $count} {incr i} {
+      lappend points [list [expr {$x0 + ($x1 - $x0) * $i / double($count)}] [expr {$y0 + ($y1 - $y0) * $i / double($count)}]]
+    }
+    return $points
+  }
+
+  # a chain of trunk buffers through the points; the net at the end
+  proc chain {clock input_net points counter_name} {
+    variable trunk_master
+    upvar $counter_name counter
+    set net $input_net
+    foreach point $points {
+      lassign $point x y
+      set inst [add_buffer $trunk_master lane_clock_${clock}_trunk_$counter $net $x $y]
+      incr counter
+      set net [output_net $inst]
+    }
+    return $net
+  }
+
+  # after the tree: trunks, drivers and padding
+  proc build {} {
+    variable clocks
+    variable driver_master
+    variable detached
+    variable report
+    if {![llength $detached]} {
+      utl::error FLW 537 "lane clock: no lane pins were taken off before the tree"
+    }
+    set block [ord::get_db_block]
+    set half [to_um [expr {[[$block getDieArea] yMax] / 2}]]
+    set lane_insts [lanes]
+    set report {}
+    foreach clock $clocks {
+      set root [root_buffer $clock]
+      set root_net [output_net $root]
+      lassign [center $root] rx ry
+      # the x offset keeps the two clocks' trunks apart
+      set shift [expr {$clock eq "clk" ? 0.0 : 1.5}]
+      set counter 0
+      set groups {south {} north {}}
+      dict for {index inst} $lane_insts {
+        set pin [$inst findITerm $clock]
+        set box [$pin getBBox]
+        set px [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set py [to_um [$box yMin]]
+        set side [expr {$py < $half ? "south" : "north"}]
+        dict lappend groups $side [list $index $px $py]
+      }
+      foreach side {south north} {
+        set members [dict get $groups $side]
+        if {![llength $members]} {
+          continue
+        }
+        set pin_y [lindex $members 0 2]
+        set trunk_y [expr {$side eq "south" ? 6.0 : $pin_y - 8.0}]
+        set x0 [expr {$rx + $shift}]
+        set corner [chain $clock $root_net [steps $x0 $ry $x0 $trunk_y] counter]
+        foreach direction {east west} {
+          set row {}
+          foreach member $members {
+            lassign $member index px py
+            if {($direction eq "east") == ($px >= $x0)} {
+              lappend row [list [expr {abs($px - $x0)}] $index $px $py]
+            }
+          }
+          set net $corner
+          set x $x0
+          foreach member [lsort -real -index 0 $row] {
+            lassign $member distance index px py
+            set net [chain $clock $net [steps $x $trunk_y $px $trunk_y] counter]
+            set x $px
+            set driver [add_buffer $driver_master lane_clock_${clock}_drive_$index $net $px [expr {$py - 2.5}]]
+            [[dict get $lane_insts $index] findITerm $clock] connect [output_net $driver]
+            dict set report $clock $index [dict create driver $driver pads 0]
+          }
+        }
+      }
+      utl::info FLW 538 "lane clock: $clock trunk of $counter buffers from [$root getName] at ([format %.1f $rx], [format %.1f $ry])"
+    }
+    set detached {}
+    balance
+  }
+
+  # registers behind a lane pin through at most four one-input cells
+  # (repair buffers and the inverter behind a scan flip-flop's QN), read from
+  # the database: the timer's get_fanin crashed at this point of the flow
+  proc registers_behind {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || $depth > 4} {
+      return {}
+    }
+    set toward_lane [$iterm isInputSignal]
+    set found {}
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$other eq $iterm || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {$toward_lane ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+      } elseif {[one_input $inst]} {
+        foreach next [$inst getITerms] {
+          if {[$next getSigType] eq "SIGNAL" && [$next isInputSignal] == $toward_lane} {
+            lappend found {*}[registers_behind $next [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  # the registers beside each lane, by clock: those that drive or sample
+  # the lane's pins
+  proc lane_registers {} {
+    variable clocks
+    set beside {}
+    dict for {index inst} [lanes] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {clk ring_clk scan_en}} {
+          continue
+        }
+        foreach register [registers_behind $iterm 0] {
+          dict set beside $index [$register getName] 1
+        }
+      }
+    }
+    set registers {}
+    foreach clock $clocks {
+      set clock_pins {}
+      foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+      }
+      foreach index {0 1 2 3 4 5 6 7} {
+        set pins {}
+        if {[dict exists $beside $index]} {
+          foreach name [dict keys [dict get $beside $index]] {
+            if {[dict exists $clock_pins $name]} {
+              lappend pins [dict get $clock_pins $name]
+            }
+          }
+        }
+        if {![llength $pins]} {
+          utl::warn FLW 539 "lane clock: no $clock registers beside u_lane_$index, so the median of all the top's $clock registers serves"
+          dict for {name pin} $clock_pins {
+            if {![string match u_lane_* $name]} {
+              lappend pins $pin
+            }
+          }
+        }
+        utl::info FLW 543 "lane clock: [llength $pins] $clock registers beside u_lane_$index"
+        dict set registers $clock $index $pins
+      }
+    }
+    return $registers
+  }
+
+  proc arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+  }
+
+  proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+
+  # pads in front of a lane's driver, placed beside it
+  proc add_pads {clock index count} {
+    variable pad_master
+    variable report
+    set driver [dict get $report $clock $index driver]
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    lassign [center $driver] x y
+    set done [dict get $report $clock $index pads]
+    for {set i 0} {$i < $count} {incr i} {
+      set number [expr {$done + $i}]
+      $input disconnect
+      set pad [add_buffer $pad_master lane_clock_${clock}_pad_${index}_$number $net \
+        [expr {$x - 1.0 - 0.6 * ($number % 6)}] [expr {$y - 0.54 * ($number / 6)}]]
+      set net [output_net $pad]
+      $input connect $net
+    }
+    dict set report $clock $index pads [expr {$done + $count}]
+  }
+
+  proc balance {} {
+    variable clocks
+    variable offset
+    variable tolerance
+    variable report
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set registers [lane_registers]
+    set pad_delay 20.0
+    for {set round 1} {$round <= 4} {incr round} {
+      set added 0
+      set moved 0.0
+      set before {}
+      foreach clock $clocks {
+        foreach index {0 1 2 3 4 5 6 7} {
+          set values {}
+          foreach pin [dict get $registers $clock $index] {
+            lappend values [arrival $pin]
+          }
+          set target [expr {[median $values] - $offset}]
+          set now [arrival u_lane_$index/$clock]
+          dict set report $clock $index registers [median $values]
+          dict set report $clock $index target $target
+          dict set report $clock $index arrival $now
+          set count [expr {int(floor(($target - $now) / $pad_delay + 0.5))}]
+          if {$target - $now > $tolerance && $count > 0} {
+            add_pads $clock $index $count
+            dict set before "$clock $index" [list $now $count]
+            incr added $count
+          }
+        }
+      }
+      utl::info FLW 540 "lane clock: round $round added $added pads"
+      if {!$added} {
+        break
+      }
+      estimate_parasitics -placement
+      # the delay that the pads gave, for the next round
+      set gained 0.0
+      dict for {key entry} $before {
+        lassign $key clock index
+        lassign $entry now count
+        set gained [expr {$gained + [arrival u_lane_$index/$clock] - $now}]
+      }
+      if {$gained > 0} {
+        set pad_delay [expr {$gained / $added}]
+      }
+    }
+    foreach clock $clocks {
+      foreach index {0 1 2 3 4 5 6 7} {
+        dict set report $clock $index arrival [arrival u_lane_$index/$clock]
+        set entry [dict get $report $clock $index]
+        utl::info FLW 541 [format "lane clock: %s u_lane_%d registers %.1f target %.1f pin %.1f pads %d" \
+          $clock $index [dict get $entry registers] [dict get $entry target] [dict get $entry arrival] [dict get $entry pads]]
+        if {abs([dict get $entry arrival] - [dict get $entry target]) > 2 * $tolerance} {
+          utl::warn FLW 542 [format "lane clock: %s u_lane_%d pin %.1f ps from its target" $clock $index \
+            [expr {[dict get $entry arrival] - [dict get $entry target]}]]
+        }
+      }
+    }
+  }
+}
