@@ -174,6 +174,21 @@ the design as built.
      - ``+test=second_review`` (part ``marker_credit``): 66 joins in a row
        without reset, each ending with a full queue, counting the lane's
        credits in every join.
+   * - 14
+     - The plan left the top's tree to the tree builder, balanced to the
+       lanes through the insertion delays in their views. The builder gave
+       the lane pins a tree of their own whose buffers could not stand over
+       the lanes: the pins were reached at 221 to 564 ps against a 421 ps
+       median at the top's registers (fast corner), and repair put 7,517
+       hold buffers in front of the lanes (run top-place-6).
+     - serious
+     - The lane pins come off the clock nets before the tree and hang on a
+       trunk of the project's own along the strip and the channel, padded
+       lane by lane to 160 ps (slow corner) before the registers beside
+       each lane (the specification, section Top clock trees).
+     - Run top-place-7: every ``clk`` pin within 11 ps of its target. The
+       skew across the hierarchy (``measure-top``) waits for a routed top;
+       the ``ring_clk`` pins of lanes 5 to 7 still miss their targets.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

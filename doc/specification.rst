@@ -567,6 +567,30 @@ around a lane. The farthest lane
 pins, those of lane 7, lie up to 450 um east of the hub. One route register
 each way covers them.
 
+Top clock trees
+^^^^^^^^^^^^^^^
+
+The tree builder builds the trees of ``clk`` and ``ring_clk`` over the top's
+own registers only. The lanes' clock pins are taken off their nets before
+it runs (``flow/top/lane_clock.tcl``) and each clock then gets a trunk of its
+own from the tree's root buffer: down the hub's east side to the strip and
+along it under lanes 3 to 7, and up to the channel and along it under lanes
+0 to 2, with a buffer at most every 100 um and a driver beside each lane
+pin. Each lane's feed is padded with buffers, in rounds that add or remove
+pads, until its pin lies 160 ps at the slow corner before the median
+arrival at the top registers that drive or sample that lane's pins. The
+lane then adds 151 to 231 ps of its own (101 to 145 ps at the fast
+corner), so its port registers land near the top's. The offset lies inside
+the window that the lane's views allow: its hold times (up to 118 ps slow,
+88 ps fast) bound the pin from above, its clock-to-output times (322 ps
+slow, 190 ps fast) from below.
+
+Left to the tree builder, the lane pins became the sinks of a separate
+macro tree whose buffers could not stand over the lanes; the pins were
+reached at 221 to 564 ps (fast corner, estimated) against a 421 ps median
+at the top's registers, and repair put 7,517 hold buffers in front of the
+lanes (run top-place-6).
+
 Power grid and IR drop
 ----------------------
 
