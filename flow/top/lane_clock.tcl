@@ -265,7 +265,7 @@ namespace eval lane_clock {
           continue
         }
         foreach register [registers_behind $iterm 0] {
-          dict set beside $index [$register getName] 1
+          dict set beside $index [string map {\\ {}} [$register getName]] 1
         }
       }
     }
@@ -273,7 +273,7 @@ namespace eval lane_clock {
     foreach clock $clocks {
       set clock_pins {}
       foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
-        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+        dict set clock_pins [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] [get_full_name $pin]
       }
       foreach index {0 1 2 3 4 5 6 7} {
         set pins {}
@@ -328,6 +328,31 @@ namespace eval lane_clock {
     dict set report $clock $index pads [expr {$done + $count}]
   }
 
+  # the last pad in front of a lane's driver taken out again
+  proc remove_pad {clock index} {
+    variable report
+    set driver [dict get $report $clock $index driver]
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set pad ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pad [$iterm getInst]
+      }
+    }
+    if {$pad eq "" || ![string match lane_clock_${clock}_pad_* [$pad getName]]} {
+      utl::error FLW 544 "lane clock: no pad in front of [$driver getName]"
+    }
+    set feed [[$pad findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $input connect $feed
+    dict set report $clock $index pads [expr {[dict get $report $clock $index pads] - 1}]
+  }
+
+  # Pads are added or taken out, lane by lane, until each pin lies within
+  # the tolerance of its target; a pad's delay is measured after each round.
   proc balance {} {
     variable clocks
     variable offset
@@ -337,10 +362,9 @@ namespace eval lane_clock {
     estimate_parasitics -placement
     set registers [lane_registers]
     set pad_delay 20.0
-    for {set round 1} {$round <= 4} {incr round} {
-      set added 0
-      set moved 0.0
-      set before {}
+    for {set round 1} {$round <= 5} {incr round} {
+      set changed 0
+      set moves {}
       foreach clock $clocks {
         foreach index {0 1 2 3 4 5 6 7} {
           set values {}
@@ -351,29 +375,38 @@ namespace eval lane_clock {
           set now [arrival u_lane_$index/$clock]
           dict set report $clock $index registers [median $values]
           dict set report $clock $index target $target
-          dict set report $clock $index arrival $now
           set count [expr {int(floor(($target - $now) / $pad_delay + 0.5))}]
           if {$target - $now > $tolerance && $count > 0} {
             add_pads $clock $index $count
-            dict set before "$clock $index" [list $now $count]
-            incr added $count
+          } elseif {$now - $target > $tolerance && $count < 0} {
+            set count [expr {max($count, -[dict get $report $clock $index pads])}]
+            for {set i 0} {$i < -$count} {incr i} {
+              remove_pad $clock $index
+            }
+          } else {
+            set count 0
+          }
+          if {$count != 0} {
+            dict set moves "$clock $index" [list $now $count]
+            incr changed [expr {abs($count)}]
           }
         }
       }
-      utl::info FLW 540 "lane clock: round $round added $added pads"
-      if {!$added} {
+      utl::info FLW 540 "lane clock: round $round moved $changed pads, [format %.1f $pad_delay] ps a pad assumed"
+      if {!$changed} {
         break
       }
       estimate_parasitics -placement
-      # the delay that the pads gave, for the next round
       set gained 0.0
-      dict for {key entry} $before {
+      set moved 0
+      dict for {key entry} $moves {
         lassign $key clock index
         lassign $entry now count
-        set gained [expr {$gained + [arrival u_lane_$index/$clock] - $now}]
+        set gained [expr {$gained + ([arrival u_lane_$index/$clock] - $now) * ($count > 0 ? 1 : -1)}]
+        incr moved [expr {abs($count)}]
       }
       if {$gained > 0} {
-        set pad_delay [expr {$gained / $added}]
+        set pad_delay [expr {$gained / $moved}]
       }
     }
     foreach clock $clocks {
