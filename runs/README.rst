@@ -120,3 +120,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - not run
      - 151,235 with the lanes
+   * - top-place-7
+     - global route; its hold repair stopped
+     - +0.08 (global route)
+     - 0
+     - -133.5 (global route, repair stopped)
+     - 0
+     - not run
+     - 150,461 with the lanes, before repair

@@ -21,12 +21,15 @@ whole sign-off run, which gives SIGNOFF OPEN with three open checks. The top
 has no routed database yet. Its first floorplan reached detailed routing,
 which stalled at 246 violations with setup and hold missed by 485 and 390 ps
 at global route (run top-route-2), and was stopped. The floorplan was then
-revised (24 um strip, no rows between lanes, FIFO storage in the hub), and
-on it global routing ends with no overflow and with timing met at estimated
-parasitics (run top-place-6). Its detailed routing was stopped after the
-first pass, which left 30,810 violations. The top's GDS, its whole sign-off run, flat
-timing and skew across the hierarchy, and its power and IR maps wait for
-that route. `signoff/pending` lists every miss with its figure and run. The
+revised (24 um strip, no rows between lanes, FIFO storage in the hub); its
+global route had no overflow, but its first detailed-routing pass left
+30,810 violations, most on M2, and was stopped (run top-place-6). The
+latest placement spreads the FIFO storage over every third row and feeds
+the lanes' clock pins from a trunk of their own, each within 11 ps of its
+target on `clk`; its tree still leaves 5,656 hold misses inside the hub,
+from the skew of the top's own tree (run top-place-7), and it has not been
+routed. The top's GDS, its whole sign-off run, flat timing and skew across
+the hierarchy, and its power and IR maps wait for a routed top. `signoff/pending` lists every miss with its figure and run. The
 RTL is frozen at commit `d952f7d` (see the specification, section RTL
 freeze).
 
@@ -37,13 +40,13 @@ freeze).
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Setup slack at SS, lane | not negative | +102.9 ps | lane-signoff-1 |
 | Hold slack at FF, lane | not negative | +2.7 ps | lane-signoff-1 |
-| Setup and hold slack, top | not negative | +0.53 ps and +10.0 ps at global route, estimated parasitics; not routed | top-place-6 |
+| Setup and hold slack, top | not negative | at global route: +0.08 ps setup after repair, -133.5 ps hold with its repair stopped; not routed | top-place-7 |
 | Flat timing of the hierarchy, SS and FF | not negative | not run: no routed top | |
 | Skew within a lane | at most 80 ps | 82.5 ps at SS, 44.3 ps at FF (miss) | lane-route-1 |
 | Skew across the hierarchy | at most 100 ps | not run: no routed top | |
 | SLVT cells | at most 35% | lane 30.0%, top 23.5% placed | lane-place-2, top-place-6 |
 | Lane utilization | 54% at start | 54.1% placed, 55.1% final | lane-route-1 |
-| Gaps between lanes, channel | at most 12 um | 11.664 um, 11.88 um | top-place-6 (floorplan check) |
+| Gaps between lanes, channel | at most 12 um | 11.664 um, 11.88 um | top-place-7 (floorplan check) |
 | Static IR drop, lane | at most 0.6% | 1.054% VDD, 1.042% VSS (miss) | lane-signoff-1 |
 | Static IR drop, top | at most 1.8% | not run: no routed top | |
 | Virus power | | lane 64.8 mW; top not run | lane-signoff-1 |
@@ -67,9 +70,11 @@ Known weaknesses: one mutant survives in the lane (`res_done` forced high
 while the lane is empty), which no port of the top shows; the lane's two M4
 router markers and its scan-out ports without buffers are open; the IR maps in
 `runs/` are the maps before the hot-spot work. The top's clock tree is the
-tree builder's, balanced only through the lanes' insertion delays: on the
-revised floorplan its repair needed 7,517 hold buffers, mostly on the lanes'
-command inputs, and ORFS reports 325 ps of skew at global route (top-place-6).
+tree builder's over the top's own registers, and it spreads by about 340 ps
+(ORFS's setup skew on `clk`), which leaves thousands of hold misses between
+registers of the hub; the lanes' pins hang on the project's own trunk
+(run top-place-7). On `ring_clk` the pins of lanes 5 to 7 land 95 to 155 ps
+after their targets, with no pads to remove.
 
 ## Power sources
 
