@@ -9,3 +9,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 # detailed router then clears or reports.
 export PRE_GLOBAL_ROUTE_TCL = flow/top/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# detailed routing
+# The first placement's routing took 2 h 45 min to its ninth iteration and
+# 246 violations, each later iteration about five minutes for little gain
+# (run top-route-2). The iterations are bounded so that the final stages and
+# the sign-off run follow in the same working session; what the router
+# leaves is in its report and in the sign-off run's routing check.
+export DETAILED_ROUTE_END_ITERATION = 8
