@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # moving the worst endpoint before it was stopped. So setup is repaired in
 # full, as the flow does, and hold for a bounded number of iterations; the
 # hold misses left are reported by the stage and go to the routed database.
-set hold_repair_iterations 60
+set ::hold_repair_iterations 60
 proc repair_timing_helper {args} {
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
   log_cmd repair_timing -setup {*}$margins -repair_tns 100 {*}$args -verbose
