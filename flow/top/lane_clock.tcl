@@ -32,7 +32,13 @@ namespace eval lane_clock {
   # one trunk buffer a lane pitch (73.9 um): at 60 um, lane 7's pin came
   # 109 ps after its target at the slow corner
   variable spacing 100.0
+  variable leaf_master BUFx8_ASAP7_75t_L
+  variable tree_pad_master BUFx12_ASAP7_75t_L
+  # sinks a leaf buffer drives at most
+  variable leaf_size 16
   variable detached {}
+  # lane index -> route registers taken off the clk net
+  variable route_sinks {}
   variable report {}
 
   proc um {value} {
@@ -51,7 +57,7 @@ namespace eval lane_clock {
       }
     }
     if {[lsort -integer [dict keys $found]] ne {0 1 2 3 4 5 6 7}} {
-      utl::error FLW 531 "lane clock: expected lanes u_lane_0 to u_lane_7, found [lsort [dict keys $found]]"
+      utl::error FLW 561 "lane clock: expected lanes u_lane_0 to u_lane_7, found [lsort [dict keys $found]]"
     }
     return $found
   }
@@ -65,7 +71,7 @@ namespace eval lane_clock {
       foreach clock $clocks {
         set iterm [$inst findITerm $clock]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          utl::error FLW 532 "lane clock: [$inst getName]/$clock is not connected"
+          utl::error FLW 562 "lane clock: [$inst getName]/$clock is not connected"
         }
         set net [$iterm getNet]
         if {[$net getName] ne $clock} {
@@ -76,6 +82,74 @@ namespace eval lane_clock {
       }
     }
     utl::info FLW 534 "lane clock: [llength $detached] lane clock pins taken off their nets"
+    detach_route_registers
+  }
+
+  # before the tree: take the clock pins of the route registers, and of any
+  # other clk register outside the hub, off the clk net. The hub is the
+  # corner west of the south lanes and below their top edge; a register
+  # outside it is fed from the nearest lane on its side of the channel.
+  proc detach_route_registers {} {
+    variable route_sinks
+    set route_sinks {}
+    set block [ord::get_db_block]
+    set half [expr {[[$block getDieArea] yMax] / 2}]
+    set index_of {}
+    set hub_x {}
+    set hub_y {}
+    set taps {south {} north {}}
+    dict for {index inst} [lanes] {
+      dict set index_of [$inst getName] $index
+      set box [$inst getBBox]
+      set side [expr {[$box yMin] < $half ? "south" : "north"}]
+      dict lappend taps $side [list $index [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {$side eq "south"} {
+        lappend hub_x [$box xMin]
+        lappend hub_y [$box yMax]
+      }
+    }
+    set hub_x [tcl::mathfunc::min {*}$hub_x]
+    set hub_y [tcl::mathfunc::max {*}$hub_y]
+    set routes [route_registers $block]
+    set net [$block findNet clk]
+    if {$net eq "NULL"} {
+      utl::error FLW 550 "lane clock: no clk net"
+    }
+    set taken 0
+    set outside 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {[dict exists $routes [$inst getName]]} {
+        set index [dict get $index_of [[lindex [dict get $routes [$inst getName]] 0] getName]]
+      } else {
+        set box [$inst getBBox]
+        if {[$box xMin] < $hub_x && [$box yMin] < $hub_y} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set side [expr {[$box yMin] < $hub_y ? "south" : "north"}]
+        set index ""
+        set best 0
+        foreach tap [dict get $taps $side] {
+          lassign $tap candidate tap_x
+          if {$index eq "" || abs($tap_x - $x) < $best} {
+            set index $candidate
+            set best [expr {abs($tap_x - $x)}]
+          }
+        }
+        incr outside
+      }
+      $iterm disconnect
+      dict lappend route_sinks $index $inst
+      incr taken
+    }
+    if {!$taken} {
+      utl::error FLW 545 "lane clock: no route registers found on the clk net"
+    }
+    utl::info FLW 546 "lane clock: $taken registers taken off the clk net for the lane feeds, $outside of them outside the hub and not route registers"
   }
 
   # the tree builder's root buffer of a clock: the first buffer named
@@ -175,6 +249,14 @@ namespace eval lane_clock {
     foreach clock $clocks {
       set root [root_buffer $clock]
       set root_net [output_net $root]
+      # the tree's own loads on the root net, before the trunk joins it
+      set children {}
+      foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend children $iterm
+        }
+      }
+      dict set report tree $clock [dict create root $root children $children pads 0]
       lassign [center $root] rx ry
       # the x offset keeps the two clocks' trunks apart
       set shift [expr {$clock eq "clk" ? 0.0 : 1.5}]
@@ -214,13 +296,136 @@ namespace eval lane_clock {
             set driver [add_buffer $driver_master lane_clock_${clock}_drive_$index $net $px [expr {$py - 2.5}]]
             [[dict get $lane_insts $index] findITerm $clock] connect [output_net $driver]
             dict set report $clock $index [dict create driver $driver pads 0]
+            if {$clock eq "clk"} {
+              route_feed $index $net $px
+            }
           }
         }
       }
       utl::info FLW 538 "lane clock: $clock trunk of $counter buffers from [$root getName] at ([format %.1f $rx], [format %.1f $ry])"
     }
     set detached {}
+    delay_trees
     balance
+  }
+
+  # pads between a clock's root buffer and the tree's own loads
+  proc add_tree_pads {clock count} {
+    variable tree_pad_master
+    variable report
+    set entry [dict get $report tree $clock]
+    set children [dict get $entry children]
+    set net [[lindex $children 0] getNet]
+    lassign [center [dict get $entry root]] x y
+    set done [dict get $entry pads]
+    for {set i 0} {$i < $count} {incr i} {
+      set number [expr {$done + $i}]
+      foreach iterm $children {
+        $iterm disconnect
+      }
+      set pad [add_buffer $tree_pad_master lane_clock_${clock}_tree_pad_$number $net \
+        [expr {$x + 1.5 + 0.9 * ($number % 4)}] [expr {$y + 0.54 * (1 + $number / 4)}]]
+      set net [output_net $pad]
+      foreach iterm $children {
+        $iterm connect $net
+      }
+    }
+    dict set report tree $clock pads [expr {$done + $count}]
+  }
+
+  # The trunk reaches the far lanes later than the tree reaches the hub, and
+  # pads can only make a feed later. So each clock's tree is delayed, with
+  # pads behind its root buffer, until no lane feed is late for its target
+  # before padding: the route feeds aim at the tree's median, the lane pins
+  # the offset before it.
+  proc delay_trees {} {
+    variable clocks
+    variable offset
+    variable tolerance
+    variable route_sinks
+    variable report
+    set_propagated_clock [all_clocks]
+    set pad_delay 25.0
+    for {set round 1} {$round <= 4} {incr round} {
+      estimate_parasitics -placement
+      set moved 0
+      foreach clock $clocks {
+        set hub [median_arrival [tree_pins $clock]]
+        set late -1e9
+        foreach index {0 1 2 3 4 5 6 7} {
+          set late [expr {max($late, [arrival u_lane_$index/$clock] - ($hub - $offset))}]
+          if {$clock eq "clk" && [dict exists $route_sinks $index]} {
+            set late [expr {max($late, [median_arrival [route_pins $index]] - $hub)}]
+          }
+        }
+        dict set report tree $clock late $late
+        if {$round > 1 && [dict exists $report tree $clock before]} {
+          set gained [expr {[dict get $report tree $clock before] - $late}]
+          set count [dict get $report tree $clock count]
+          if {$count > 0 && $gained > 0} {
+            set pad_delay [expr {$gained / $count}]
+          }
+        }
+        set count [expr {$late > 0 ? int(ceil($late / $pad_delay)) : 0}]
+        utl::info FLW 565 [format "lane clock: %s tree median %.1f, latest feed %.1f ps late, %d tree pads added" \
+          $clock $hub $late $count]
+        dict set report tree $clock before $late
+        dict set report tree $clock count $count
+        if {$count > 0} {
+          add_tree_pads $clock $count
+          incr moved $count
+        }
+      }
+      if {!$moved} {
+        break
+      }
+    }
+  }
+
+  # a lane's route registers fed from the trunk net at that lane: a route
+  # driver, then a leaf buffer for each run of neighbours along x
+  proc route_feed {index net px} {
+    variable route_sinks
+    variable driver_master
+    variable leaf_master
+    variable leaf_size
+    variable report
+    if {![dict exists $route_sinks $index]} {
+      return
+    }
+    set sinks {}
+    set sum_y 0.0
+    foreach inst [dict get $route_sinks $index] {
+      lassign [center $inst] x y
+      lappend sinks [list $x $y $inst]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set mean_y [expr {$sum_y / [llength $sinks]}]
+    set driver [add_buffer $driver_master lane_clock_route_drive_$index $net $px $mean_y]
+    set sorted [lsort -real -index 0 $sinks]
+    set groups [expr {int(ceil([llength $sorted] / double($leaf_size)))}]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set members [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set sx 0.0
+      set sy 0.0
+      foreach member $members {
+        set sx [expr {$sx + [lindex $member 0]}]
+        set sy [expr {$sy + [lindex $member 1]}]
+      }
+      set count [llength $members]
+      set leaf [add_buffer $leaf_master lane_clock_route_leaf_${index}_$g [output_net $driver] \
+        [expr {$sx / $count}] [expr {$sy / $count}]]
+      foreach member $members {
+        set inst [lindex $member 2]
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            $iterm connect [output_net $leaf]
+          }
+        }
+      }
+    }
+    dict set report route $index [dict create driver $driver pads 0 leaves $groups]
   }
 
   # registers behind a lane pin through at most four one-input cells
@@ -308,6 +513,52 @@ namespace eval lane_clock {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
   }
 
+  # the clock pins of a clock's registers, by unescaped instance name
+  proc register_pins {clock} {
+    set clock_pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+      dict set clock_pins [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] [get_full_name $pin]
+    }
+    return $clock_pins
+  }
+
+  # the clock pins of a lane's route feed
+  proc route_pins {index} {
+    variable route_sinks
+    set clock_pins [register_pins clk]
+    set pins {}
+    foreach inst [dict get $route_sinks $index] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $clock_pins $name]} {
+        utl::error FLW 549 "lane clock: route register $name is not clocked by clk after its feed"
+      }
+      lappend pins [dict get $clock_pins $name]
+    }
+    return $pins
+  }
+
+  # the clock pins of the registers that the tree builder's tree reaches
+  proc tree_pins {clock} {
+    variable route_sinks
+    set routed {}
+    dict for {index insts} $route_sinks {
+      foreach inst $insts {
+        dict set routed [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+    set pins {}
+    dict for {name pin} [register_pins $clock] {
+      if {![dict exists $routed $name] && ![string match u_lane_* $name]} {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+
+  proc median_arrival {pins} {
+    return [median [lmap pin $pins {arrival $pin}]]
+  }
+
   # pads in front of a lane's driver, placed beside it
   proc add_pads {clock index count} {
     variable pad_master
@@ -351,45 +602,71 @@ namespace eval lane_clock {
     dict set report $clock $index pads [expr {[dict get $report $clock $index pads] - 1}]
   }
 
-  # Pads are added or taken out, lane by lane, until each pin lies within
-  # the tolerance of its target; a pad's delay is measured after each round.
+  # Pads are added or taken out, feed by feed, until each lies within the
+  # tolerance of its target; a pad's delay is measured after each round.
+  # The route feeds aim at the median of the registers left on the tree, the
+  # lane pins at the median of the registers beside them less the offset.
   proc balance {} {
     variable clocks
     variable offset
     variable tolerance
     variable report
+    variable route_sinks
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set registers [lane_registers]
+    set route_pins {}
+    set routed 0
+    dict for {index insts} $route_sinks {
+      dict set route_pins $index [route_pins $index]
+      incr routed [llength $insts]
+    }
+    set tree_pins [tree_pins clk]
+    if {[dict size $route_pins] && ![llength $tree_pins]} {
+      utl::error FLW 547 "lane clock: no clk registers left on the tree"
+    }
+    utl::info FLW 548 "lane clock: [llength $tree_pins] clk registers on the tree, $routed on route feeds"
+    set feeds {}
+    foreach index [lsort -integer [dict keys $route_pins]] {
+      lappend feeds [list route $index]
+    }
+    foreach clock $clocks {
+      foreach index {0 1 2 3 4 5 6 7} {
+        lappend feeds [list $clock $index]
+      }
+    }
     set pad_delay 20.0
-    for {set round 1} {$round <= 5} {incr round} {
+    for {set round 1} {$round <= 6} {incr round} {
       set changed 0
       set moves {}
-      foreach clock $clocks {
-        foreach index {0 1 2 3 4 5 6 7} {
-          set values {}
-          foreach pin [dict get $registers $clock $index] {
-            lappend values [arrival $pin]
+      set tree [median_arrival $tree_pins]
+      foreach feed $feeds {
+        lassign $feed key index
+        if {$key eq "route"} {
+          set registers_now $tree
+          set target $tree
+          set now [median_arrival [dict get $route_pins $index]]
+        } else {
+          set registers_now [median_arrival [dict get $registers $key $index]]
+          set target [expr {$registers_now - $offset}]
+          set now [arrival u_lane_$index/$key]
+        }
+        dict set report $key $index registers $registers_now
+        dict set report $key $index target $target
+        set count [expr {int(floor(($target - $now) / $pad_delay + 0.5))}]
+        if {$target - $now > $tolerance && $count > 0} {
+          add_pads $key $index $count
+        } elseif {$now - $target > $tolerance && $count < 0} {
+          set count [expr {max($count, -[dict get $report $key $index pads])}]
+          for {set i 0} {$i < -$count} {incr i} {
+            remove_pad $key $index
           }
-          set target [expr {[median $values] - $offset}]
-          set now [arrival u_lane_$index/$clock]
-          dict set report $clock $index registers [median $values]
-          dict set report $clock $index target $target
-          set count [expr {int(floor(($target - $now) / $pad_delay + 0.5))}]
-          if {$target - $now > $tolerance && $count > 0} {
-            add_pads $clock $index $count
-          } elseif {$now - $target > $tolerance && $count < 0} {
-            set count [expr {max($count, -[dict get $report $clock $index pads])}]
-            for {set i 0} {$i < -$count} {incr i} {
-              remove_pad $clock $index
-            }
-          } else {
-            set count 0
-          }
-          if {$count != 0} {
-            dict set moves "$clock $index" [list $now $count]
-            incr changed [expr {abs($count)}]
-          }
+        } else {
+          set count 0
+        }
+        if {$count != 0} {
+          dict set moves $feed [list $now $count]
+          incr changed [expr {abs($count)}]
         }
       }
       utl::info FLW 540 "lane clock: round $round moved $changed pads, [format %.1f $pad_delay] ps a pad assumed"
@@ -399,26 +676,39 @@ namespace eval lane_clock {
       estimate_parasitics -placement
       set gained 0.0
       set moved 0
-      dict for {key entry} $moves {
-        lassign $key clock index
+      dict for {feed entry} $moves {
+        lassign $feed key index
         lassign $entry now count
-        set gained [expr {$gained + ([arrival u_lane_$index/$clock] - $now) * ($count > 0 ? 1 : -1)}]
+        if {$key eq "route"} {
+          set after [median_arrival [dict get $route_pins $index]]
+        } else {
+          set after [arrival u_lane_$index/$key]
+        }
+        set gained [expr {$gained + ($after - $now) * ($count > 0 ? 1 : -1)}]
         incr moved [expr {abs($count)}]
       }
       if {$gained > 0} {
         set pad_delay [expr {$gained / $moved}]
       }
     }
-    foreach clock $clocks {
-      foreach index {0 1 2 3 4 5 6 7} {
-        dict set report $clock $index arrival [arrival u_lane_$index/$clock]
-        set entry [dict get $report $clock $index]
-        utl::info FLW 541 [format "lane clock: %s u_lane_%d registers %.1f target %.1f pin %.1f pads %d" \
-          $clock $index [dict get $entry registers] [dict get $entry target] [dict get $entry arrival] [dict get $entry pads]]
-        if {abs([dict get $entry arrival] - [dict get $entry target]) > 2 * $tolerance} {
-          utl::warn FLW 542 [format "lane clock: %s u_lane_%d pin %.1f ps from its target" $clock $index \
-            [expr {[dict get $entry arrival] - [dict get $entry target]}]]
-        }
+    foreach feed $feeds {
+      lassign $feed key index
+      if {$key eq "route"} {
+        set now [median_arrival [dict get $route_pins $index]]
+        set values [lmap pin [dict get $route_pins $index] {arrival $pin}]
+        set spread [format " route registers %.1f to %.1f leaves %d" [lindex [lsort -real $values] 0] \
+          [lindex [lsort -real $values] end] [dict get $report route $index leaves]]
+      } else {
+        set now [arrival u_lane_$index/$key]
+        set spread ""
+      }
+      dict set report $key $index arrival $now
+      set entry [dict get $report $key $index]
+      utl::info FLW 563 [format "lane clock: %s u_lane_%d registers %.1f target %.1f now %.1f pads %d%s" \
+        $key $index [dict get $entry registers] [dict get $entry target] $now [dict get $entry pads] $spread]
+      if {abs($now - [dict get $entry target]) > 2 * $tolerance} {
+        utl::warn FLW 564 [format "lane clock: %s u_lane_%d %.1f ps from its target" $key $index \
+          [expr {$now - [dict get $entry target]}]]
       }
     }
   }

@@ -9,15 +9,16 @@ set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
 
-# Timing repair at global route. The hold misses that the tree leaves come
-# from the spread of the top's own tree (341 ps on clk, run top-place-7),
-# not from the wiring, and their repair there ran 140 iterations without
-# moving the worst endpoint before it was stopped. So setup is repaired in
-# full, as the flow does, and hold for a bounded number of iterations; the
-# hold misses left are reported by the stage and go to the routed database.
-set ::hold_repair_iterations 60
+# Timing repair at global route. With the tree of run top-place-7, whose
+# own spread was 341 ps, the hold repair there ran 140 iterations without
+# moving the worst endpoint and was stopped. Setup is repaired in full, as
+# the flow does, and hold for at most two passes over its failing endpoints
+# (a bound on iterations does not reach the hold repair: a trial passed its
+# 60), so the stage ends; the hold misses left are reported by the stage
+# and go to the routed database.
+set ::hold_repair_passes 2
 proc repair_timing_helper {args} {
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
   log_cmd repair_timing -setup {*}$margins -repair_tns 100 {*}$args -verbose
-  log_cmd repair_timing -hold {*}$margins -max_iterations $::hold_repair_iterations {*}$args -verbose
+  log_cmd repair_timing -hold {*}$margins -max_passes $::hold_repair_passes {*}$args -verbose
 }
