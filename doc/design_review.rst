@@ -182,13 +182,20 @@ the design as built.
        median at the top's registers (fast corner), and repair put 7,517
        hold buffers in front of the lanes (run top-place-6).
      - serious
-     - The lane pins come off the clock nets before the tree and hang on a
-       trunk of the project's own along the strip and the channel, padded
-       lane by lane to 160 ps (slow corner) before the registers beside
-       each lane (the specification, section Top clock trees).
-     - Run top-place-7: every ``clk`` pin within 11 ps of its target. The
-       skew across the hierarchy (``measure-top``) waits for a routed top;
-       the ``ring_clk`` pins of lanes 5 to 7 still miss their targets.
+     - The lane pins, and the registers in the strip and the channel, come
+       off the clock nets before the tree and hang on a trunk of the
+       project's own along the strip and the channel; the hub's tree is
+       delayed to meet the trunk, the route feeds are padded to the hub's
+       median and the lane pins to 160 ps (slow corner) before the
+       registers beside each lane (the specification, section Top clock
+       trees).
+     - Run top-place-7: every ``clk`` pin within 11 ps of its target, but
+       the tree over hub, strip and channel spread by 341 ps. Run
+       top-route-3, on the same placement: every feed within 13 ps of its
+       target, the hub's ``clk`` registers between 717 and 731 ps from the
+       5th to the 95th percentile (estimated, slow corner), hold met after
+       the tree's repair. The skew across the hierarchy (``measure-top``)
+       is read on the routed top.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

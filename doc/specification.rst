@@ -570,26 +570,51 @@ each way covers them.
 Top clock trees
 ^^^^^^^^^^^^^^^
 
-The tree builder builds the trees of ``clk`` and ``ring_clk`` over the top's
-own registers only. The lanes' clock pins are taken off their nets before
-it runs (``flow/top/lane_clock.tcl``) and each clock then gets a trunk of its
-own from the tree's root buffer: down the hub's east side to the strip and
-along it under lanes 3 to 7, and up to the channel and along it under lanes
-0 to 2, with a buffer at most every 100 um and a driver beside each lane
-pin. Each lane's feed is padded with buffers, in rounds that add or remove
-pads, until its pin lies 160 ps at the slow corner before the median
-arrival at the top registers that drive or sample that lane's pins. The
-lane then adds 151 to 231 ps of its own (101 to 145 ps at the fast
-corner), so its port registers land near the top's. The offset lies inside
-the window that the lane's views allow: its hold times (up to 118 ps slow,
-88 ps fast) bound the pin from above, its clock-to-output times (322 ps
-slow, 190 ps fast) from below.
+The tree builder builds the trees of ``clk`` and ``ring_clk`` over the
+hub's registers only. Before it runs (``flow/top/lane_clock.tcl``), the
+lanes' clock pins come off their nets, and so do the ``clk`` pins of the
+route registers and of every other ``clk`` register outside the hub (the
+corner west of the south lanes and below their top edge). After it, each
+clock gets a trunk of its own from the tree's root buffer: down to the
+strip and along it under lanes 3 to 7, and up to the channel and along it
+under lanes 0 to 2, with a buffer at most every 100 um. At each lane the
+trunk has a driver beside the lane pin and, for ``clk``, a route driver
+with one leaf buffer for each run of at most 16 neighbouring registers
+along the lane's width; a register outside the hub that is not a route
+register joins the nearest lane's feed on its side of the channel.
 
-Left to the tree builder, the lane pins became the sinks of a separate
-macro tree whose buffers could not stand over the lanes; the pins were
-reached at 221 to 564 ps (fast corner, estimated) against a 421 ps median
-at the top's registers, and repair put 7,517 hold buffers in front of the
-lanes (run top-place-6).
+The trunk reaches lane 7 about 200 ps after lane 3, and pads can only
+make a feed later, so the tree itself is delayed: buffers behind each
+root buffer, added until no feed is late for its target. Then every feed
+is padded, in rounds that add or remove pads:
+
+- a route feed until the median arrival at its registers meets the median
+  at the registers left on the tree;
+- a lane pin until it lies 160 ps at the slow corner before the median
+  arrival at the top registers that drive or sample that lane's pins.
+
+The lane then adds 151 to 231 ps of its own (101 to 145 ps at the fast
+corner), so its port registers land near the top's. The offset lies
+inside the window that the lane's views allow: its hold times (up to
+118 ps slow, 88 ps fast) bound the pin from above, its clock-to-output
+times (322 ps slow, 190 ps fast) from below.
+
+The price is latency: the hub's ``clk`` registers are reached at a median
+of 725 ps at the slow corner (estimated after the tree, run top-route-3),
+most of it on the common path ahead of the trunk and the tree.
+
+Two earlier forms failed:
+
+- Left to the tree builder, the lane pins became the sinks of a separate
+  macro tree whose buffers could not stand over the lanes; the pins were
+  reached at 221 to 564 ps (fast corner, estimated) against a 421 ps
+  median at the top's registers, and repair put 7,517 hold buffers in
+  front of the lanes (run top-place-6).
+- With the lane pins on the trunk but the route registers still on the
+  tree, the tree spread over the hub, the strip and the channel: depth 10
+  to 11, 709 um of wire to the average sink, and two storage flip-flops of
+  one FIFO in the hub reached at 471 and 799 ps. Hold repair after the
+  tree stopped at -161.6 ps (run top-place-7).
 
 Power grid and IR drop
 ----------------------
