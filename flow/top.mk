@@ -40,7 +40,8 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/lane_clock.tcl
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
-TOP_FINAL_INPUTS = $(TOP_FLOW)/route.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk
+TOP_FINAL_INPUTS = $(TOP_FLOW)/route.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk \
+	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
 .PHONY: top-synth top-gate top-place top-cts top-grt top-route top-final top-check top-bumps top-gate-again top-check-again top-check-cases FORCE
@@ -114,8 +115,8 @@ $(TOP_FLOW)/route.done: $(TOP_FLOW)/route.sum $(TOP_FLOW)/cts.done
 
 # final database, netlist, SPEF and the GDS with the lanes merged in
 $(TOP_FLOW)/final.done: $(TOP_FLOW)/final.sum $(TOP_FLOW)/route.done
-	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/routing.mk do-finish
-	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/routing.mk do-gds
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/final.mk do-finish
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/final.mk do-gds
 	touch $@
 
 $(TOP_FLOW)/check.done: $(TOP_FLOW)/check.sum $(TOP_FLOW)/place.done
