@@ -128,3 +128,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - not run
      - 150,461 with the lanes, before repair
+   * - top-route-3
+     - GDS (top-place-7's placement, tree redone)
+     - -20.7 (flow's final report)
+     - -0.04
+     - -84.4 (flow's final report)
+     - 0
+     - 1,376 router violations left after 8 iterations
+     - 150,634 with the lanes

@@ -151,3 +151,186 @@ The hold repair at global route is now bounded to two passes
 (``flow/top/pre_global_route.tcl``); a first bound on iterations did not
 reach the hold repair, which ran past its 60 iterations in a trial on
 top-place-7's database and was stopped. This run needed one pass.
+
+Detailed route
+--------------
+
+Eight iterations allowed (``DETAILED_ROUTE_END_ITERATION``), eight
+threads; 3 h 29 min for the stage, up to 30.2 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 27,108
+     - 8,522
+     - 7,997
+     - 2,960
+     - 2,244
+     - 1,966
+     - 1,528
+     - 1,376
+   * - Minutes
+     - 39.3
+     - 43.9
+     - 25.0
+     - 23.4
+     - 16.0
+     - 13.9
+     - 13.5
+     - about 13
+
+The router's last report (``5_route_drc.rpt``, 960 markers, which joins
+some of the 1,376) puts them in two places, read with a short script over
+its boxes:
+
+- 865 in one 35 x 35 um patch of the hub, x 60 to 95 um, y 10 to 45 um,
+  on M2 to M5 (end-of-line keep-out, shorts, end-of-line spacing, cut
+  spacing). The nets named there are the merge's (``u_merge/head[...]`` and
+  its select logic). The likely cause is the density of the merge's cells
+  there, which the placement limits no more than any others'; the cell
+  density of that patch was not read in this run.
+- 91 on the west edge, x below 1 um: the stream inputs ``s_build_tdata``
+  and ``s_probe_tdata`` are M4 pins spaced evenly along the edge
+  (``flow/top/pins.tcl``), and some of them fall on the grid's M4 supply
+  shapes there (shorts with VDD and VSS).
+- 4 elsewhere, in the strip.
+
+The strip, the channel and the lanes' edges, where the first floorplan's
+violations were, have none left. The antenna check after routing finds 0
+net and 0 pin violations.
+
+Final stage and GDS
+-------------------
+
+.. image:: top-route-3.png
+
+The routed top on M2 to M5 (``scripts/gds_picture.py`` with layers 20, 30,
+40 and 50; the M6 to M9 grid hides the rest).
+
+The flow's final report stopped twice, and each stop was fixed in the
+final stage's own settings (``flow/top/final.mk``):
+
+- It deletes every obstruction before it writes the DEF, and the database
+  refused (``[ERROR ODB-1111] You cannot delete a system created
+  obstruction``). The 30 it refused are the die's cut-out corner, one a
+  layer from 311.58 to 623.16 um in x and y, which the L-shaped die holds
+  as system-reserved obstructions. ``flow/top/final_report.tcl`` makes the
+  deletion pass them over; ``6_final.odb`` is written before it.
+- The GDS merge stopped on the lanes' register-file macros, which have no
+  layout in the kit (``LEF Cell 'fakeregfile_64x64' has no matching
+  GDS/OAS cell``). ``GDS_ALLOW_EMPTY = fake.*``, as in the lane, lets them
+  stand as empty cells; only the merge was run again.
+
+The flow's own final report (extracted parasitics, every corner read with
+one SPEF, so not the sign-off figure)::
+
+   finish__timing__setup__ws -20.7222     (3 endpoints)
+   finish__timing__hold__ws -84.4309      (31 endpoints)
+   finish__timing__hold__tns -1507.91
+   finish__design__instance__count__stdcell 62201
+
+The worst setup path runs from ``u_merge/g_lane[6].u_fifo/ready`` to
+``u_merge/skid_data[82]`` (-20.7 ps). The worst hold paths are in the TAP
+(``u_tap/state[12]`` to ``u_tap/data_shift[51]``, -84.4 ps), whose ``tck``
+tree the tree builder made with no leaf buffers and 743.7 um of wire to
+the average sink, and on ``ring_clk`` from lane 7 to the register ring
+(``u_registers/u_node/byte_valid``, -22.9 ps). Hold had ended at
++10.0 ps over every clock after the tree and again at global route; these
+misses come with the extracted parasitics, and no repair after routing
+(an ECO stage) was run in this pass.
+
+The project's scripts on the routed levels
+------------------------------------------
+
+Run on ``6_final`` of both levels with each lane's SPEF by instance
+(``make flat-timing``, ``make measure-top``). Each prints its figures; the
+lines below are copied from their logs.
+
+Flat timing, ``func`` mode::
+
+   figure setup_wns_func_slow_ps -24.08 limit 0 FAIL
+   figure setup_tns_func_slow_ps -1471.29 limit 0 FAIL
+   figure setup_into_lanes_wns_func_slow_ps 104.1 limit 0 PASS
+   figure setup_out_of_lanes_wns_func_slow_ps 229.8 limit 0 PASS
+   figure hold_wns_func_slow_ps 13.02 limit 0 PASS
+   figure hold_into_lanes_wns_func_slow_ps 45.9 limit 0 PASS
+   figure hold_out_of_lanes_wns_func_slow_ps 64.3 limit 0 PASS
+   figure setup_wns_func_fast_ps 142.16 limit 0 PASS
+   figure hold_wns_func_fast_ps -79.81 limit 0 FAIL
+   figure hold_tns_func_fast_ps -1455.26 limit 0 FAIL
+   figure hold_into_lanes_wns_func_fast_ps -0.3 limit 0 FAIL
+   figure hold_out_of_lanes_wns_func_fast_ps -28.6 limit 0 FAIL
+
+- Setup at SS: ``m_result_tready`` to the enables of the merge's
+  ``m_result_tdata`` flip-flops (-24.1 ps at ``m_result_tdata[53]``), a port
+  path that fans out to the 256 data bits.
+- Hold at FF: inside the TAP, ``u_tap/state[12]`` to ``u_tap/data_shift[51]``
+  (-79.8 ps); into lane 1 from ``u_route_1/lane_cmd_data[38]`` (-0.3 ps);
+  out of lane 7's ring node into ``u_registers/u_node`` on ``ring_clk``
+  (-28.6 ps).
+
+Skew across the hierarchy, measured as the late arrival at every sink::
+
+   figure hierarchy_skew_clk_func_slow_ps 143.2 limit 100 FAIL
+   figure hierarchy_skew_ring_clk_func_slow_ps 201.8 limit 100 FAIL
+   figure hierarchy_skew_clk_func_fast_ps 90.9 limit 100 PASS
+   figure hierarchy_skew_ring_clk_func_fast_ps 156.4 limit 100 FAIL
+
+On ``clk`` at SS the earliest sink is ``core_rst_n`` (629.3 ps) and the
+latest a register of lane 1's input (772.6 ps); on ``ring_clk``
+``u_registers/u_node/out_valid`` (623.4 ps) and ``byte_data[0]``
+(825.2 ps). SLVT share: lane 27.7%, top 22.1%, hierarchy 26.1%, against
+35%. The ``shift`` mode flat timing, the channel measurement, the scan
+shift and the reset simulation on this database were still running when
+this record was written.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/bje_top.toml -j 12`` on this database was started
+after the GDS and had not finished when this record was written. Its first
+lines::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 70 s
+   FAIL  antenna      0 of 1 items passed, 100 s
+           fail pending/*: nothing fails under the pending row bje_top:antenna: remove the row
+   PASS  design       14 of 14 items passed, 120 s
+   FAIL  structure    6 of 7 items passed, 150 s
+           fail pending/*: nothing fails under the pending row bje_top:structure: remove the row
+   FAIL  crossings    9 of 10 items passed, 223 s
+           fail pending/*: nothing fails under the pending row bje_top:crossings: remove the row
+   FAIL  placement    4 of 5 items passed, 260 s
+           fail pending/*: nothing fails under the pending row bje_top:placement: remove the row
+   PASS  bench        17 of 17 items passed, 337 s
+   PASS  coverage     3 of 3 items passed, 391 s
+   OPEN  equiv        5 of 6 items passed, 718 s
+           fail macros: 1 of 1208 macro inputs differ from the synthesised netlist: u_lane_0/scan_in[1]
+   FAIL  gatesim      24 of 25 items passed, 870 s
+           fail pending/*: nothing fails under the pending row bje_top:gatesim: remove the row
+
+Antenna, structure, crossings, placement and gatesim pass on the routed
+top; they fail here only because ``signoff/pending`` still listed them,
+and their rows are now removed. The equivalence miss is the ``ring_clk``
+scan chain, which the layout stitches through the top's ring flip-flops
+ahead of lane 0's ``scan_in[1]``.
+
+Next
+----
+
+- An ECO stage on the routed database for the setup and hold misses above,
+  and a designed ``tck`` tree.
+- Room for the merge's patch of the hub, and the west-edge stream pins
+  moved off the grid's M4 supply shapes, before routing again.
+- The ``ring_clk`` skew: the ring's registers in the hub spread from 623 to
+  825 ps at SS.

@@ -4,14 +4,14 @@ import sys
 
 import klayout.lay as lay
 
-USAGE = "usage: gds_picture.py LAYOUT.gds OUTPUT.png [WIDTH]"
+USAGE = "usage: gds_picture.py LAYOUT.gds OUTPUT.png [WIDTH [LAYERS]] (LAYERS: GDS layer numbers, comma-separated)"
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    if len(sys.argv) not in (3, 4, 5):
         sys.exit(USAGE)
     gds_path, png_path = sys.argv[1:3]
-    width = int(sys.argv[3]) if len(sys.argv) == 4 else 600
+    width = int(sys.argv[3]) if len(sys.argv) >= 4 else 600
     if not os.path.isfile(gds_path):
         sys.exit(f"gds_picture: {gds_path} is missing")
 
@@ -23,8 +23,11 @@ def main():
     view.load_layout(gds_path, False)
     view.max_hier()
 
-    # metal only, M1 to M9 of the ASAP7 layer map
+    # metal only, M1 to M9 of the ASAP7 layer map, unless layers are given
+    # (the top's M6 to M9 grid hides its signal wiring)
     metals = {19, 20, 30, 40, 50, 60, 70, 80, 90}
+    if len(sys.argv) == 5:
+        metals = {int(number) for number in sys.argv[4].split(",")}
     layers = view.begin_layers()
     while not layers.at_end():
         node = layers.current()

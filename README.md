@@ -18,18 +18,17 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 The design is not signed off. The lane has been taken to GDS and through a
 whole sign-off run, which gives SIGNOFF OPEN with three open checks. The top
-has no routed database yet. Its first floorplan reached detailed routing,
-which stalled at 246 violations with setup and hold missed by 485 and 390 ps
-at global route (run top-route-2), and was stopped. The floorplan was then
-revised (24 um strip, no rows between lanes, FIFO storage in the hub); its
-global route had no overflow, but its first detailed-routing pass left
-30,810 violations, most on M2, and was stopped (run top-place-6). The
-latest placement spreads the FIFO storage over every third row and feeds
-the lanes' clock pins from a trunk of their own, each within 11 ps of its
-target on `clk`; its tree still leaves 5,656 hold misses inside the hub,
-from the skew of the top's own tree (run top-place-7), and it has not been
-routed. The top's GDS, its whole sign-off run, flat timing and skew across
-the hierarchy, and its power and IR maps wait for a routed top. `signoff/pending` lists every miss with its figure and run. The
+has been routed and written to GDS once (run top-route-3), on the placement
+of top-place-7 with a new clock tree: the tree builder now covers the hub
+alone, the strip and channel registers and the lane pins hang on the
+project's own trunk, and hold was met after the tree and at global route.
+Detailed routing was bounded to eight iterations and left 1,376
+violations, nearly all in one patch of the merge in the hub and at the
+west-edge stream pins. On the routed top, flat timing misses setup by
+24.1 ps at SS on the result ready port and hold by 79.8 ps at FF inside the
+TAP, and the skew across the hierarchy is 143.2 ps on `clk` at SS against
+100. No repair after routing has been run yet. The top's whole sign-off run
+on this database had not finished when this status was written. `signoff/pending` lists every miss with its figure and run. The
 RTL is frozen at commit `d952f7d` (see the specification, section RTL
 freeze).
 
@@ -40,17 +39,17 @@ freeze).
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Setup slack at SS, lane | not negative | +102.9 ps | lane-signoff-1 |
 | Hold slack at FF, lane | not negative | +2.7 ps | lane-signoff-1 |
-| Setup and hold slack, top | not negative | at global route: +0.08 ps setup after repair, -133.5 ps hold with its repair stopped; not routed | top-place-7 |
-| Flat timing of the hierarchy, SS and FF | not negative | not run: no routed top | |
+| Setup and hold slack, top | not negative | flow's final report: setup -20.7 ps, hold -84.4 ps | top-route-3 |
+| Flat timing of the hierarchy, SS and FF | not negative | setup -24.1 ps SS, +142.2 ps FF; hold +13.0 ps SS, -79.8 ps FF (func) (miss) | top-route-3 |
 | Skew within a lane | at most 80 ps | 82.5 ps at SS, 44.3 ps at FF (miss) | lane-route-1 |
-| Skew across the hierarchy | at most 100 ps | not run: no routed top | |
-| SLVT cells | at most 35% | lane 30.0%, top 23.5% placed | lane-place-2, top-place-6 |
+| Skew across the hierarchy | at most 100 ps | `clk` 143.2 ps SS, 90.9 ps FF; `ring_clk` 201.8 ps SS, 156.4 ps FF (miss) | top-route-3 |
+| SLVT cells | at most 35% | lane 27.7%, top 22.1%, hierarchy 26.1% (final) | top-route-3 |
 | Lane utilization | 54% at start | 54.1% placed, 55.1% final | lane-route-1 |
 | Gaps between lanes, channel | at most 12 um | 11.664 um, 11.88 um | top-place-7 (floorplan check) |
 | Static IR drop, lane | at most 0.6% | 1.054% VDD, 1.042% VSS (miss) | lane-signoff-1 |
-| Static IR drop, top | at most 1.8% | not run: no routed top | |
-| Virus power | | lane 64.8 mW; top not run | lane-signoff-1 |
-| DRC, LVS | kit decks | lane clean; top not run | lane-signoff-1 |
+| Static IR drop, top | at most 1.8% | sign-off run on the routed top not finished | top-route-3 |
+| Virus power | | lane 64.8 mW; top: sign-off run not finished | lane-signoff-1, top-route-3 |
+| DRC, LVS | kit decks | lane clean; top: 1,376 router violations left, sign-off run not finished | lane-signoff-1, top-route-3 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, top 30 and 20 | signoff mutants |
 | Scan shift, every chain at 100 MHz | passes | passes on the lane's final netlist and on the top's netlist after its tree and hold repair | lane-route-1, top-route-2 |
@@ -69,12 +68,13 @@ typical-only macro views and are estimates.
 Known weaknesses: one mutant survives in the lane (`res_done` forced high
 while the lane is empty), which no port of the top shows; the lane's two M4
 router markers and its scan-out ports without buffers are open; the IR maps in
-`runs/` are the maps before the hot-spot work. The top's clock tree is the
-tree builder's over the top's own registers, and it spreads by about 340 ps
-(ORFS's setup skew on `clk`), which leaves thousands of hold misses between
-registers of the hub; the lanes' pins hang on the project's own trunk
-(run top-place-7). On `ring_clk` the pins of lanes 5 to 7 land 95 to 155 ps
-after their targets, with no pads to remove.
+`runs/` are the maps before the hot-spot work. On the routed top (run
+top-route-3): the hub's tree is delayed by 15 buffers to meet the trunk,
+which puts the hub's `clk` registers at about 725 ps at SS; the `tck`
+tree was left to the tree builder and holds the worst hold miss; the
+`ring_clk` skew across the hierarchy is twice the limit; the merge's patch
+of the hub does not route clean, and some west-edge stream pins sit on the
+grid's M4 supply shapes.
 
 ## Power sources
 
