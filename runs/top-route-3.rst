@@ -291,8 +291,12 @@ latest a register of lane 1's input (772.6 ps); on ``ring_clk``
 ``u_registers/u_node/out_valid`` (623.4 ps) and ``byte_data[0]``
 (825.2 ps). SLVT share: lane 27.7%, top 22.1%, hierarchy 26.1%, against
 35%. The ``shift`` mode flat timing, the channel measurement, the scan
-shift and the reset simulation on this database were still running when
-this record was written.
+shift ran as well: ``shift`` mode at SS passes (setup +480.7 ps, hold
++13.0 ps), the gaps between lanes are 11.664 um and the channel 11.880 um
+(limit 12), and the scan shift simulation passes every chain on the final
+netlists (ten chains; 9,148 flip-flops on the top's ``clk`` chain, 1,948 in
+each lane's, 1,672 on ``ring_clk``). The ``shift`` mode at FF and the reset
+simulation were still running when this record was written.
 
 Whole sign-off run
 ------------------
@@ -319,8 +323,26 @@ lines::
    FAIL  gatesim      24 of 25 items passed, 870 s
            fail pending/*: nothing fails under the pending row bje_top:gatesim: remove the row
 
-Antenna, structure, crossings, placement and gatesim pass on the routed
-top; they fail here only because ``signoff/pending`` still listed them,
+Later lines, with their first detail lines (``[open: ...]`` reasons,
+which quote the old pending rows, cut)::
+
+   FAIL  parasitics   3 of 4 items passed, 926 s
+   OPEN  electrical   7 of 13 items passed, 927 s
+           fail slew/func/SS: 290 pins over; worst u_merge/g_lane[4].u_fifo/_2676_/B 0.388 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed, 943 s
+           fail setup/func/SS: -0.020722 ns (at least 0), u_merge/g_lane[6].u_fifo/ready$_SDFF_PN0_/QN to u_merge/skid_data[82]$_DFF_P_/D; 3 of 20731 endpoints miss
+           fail hold/func/TT: -0.031788 ns (at least 0), u_tap/state[12]$_DFF_PN0_/QN to u_tap/data_shift[33]$_DFFE_PN0P_/D; 14 of 20720 endpoints miss
+           fail hold/func/FF: -0.079814 ns (at least 0), u_tap/state[12]$_DFF_PN0_/QN to u_tap/data_shift[51]$_DFFE_PN0P_/D; 31 of 20720 endpoints miss
+   FAIL  corners      11 of 12 items passed, 943 s
+   PASS  mutants      2 of 2 items passed, 1026 s
+   FAIL  power        5 of 6 items passed, 1105 s
+   FAIL  grid         7 of 8 items passed, 1239 s
+   FAIL  macros       7 of 8 items passed, 1255 s
+   OPEN  rtl          5 of 6 items passed, 1534 s
+           fail macros: 1 of 1208 macro inputs differ from the RTL: u_lane_0/scan_in[1]
+
+Parasitics, corners, power, grid and macros, like antenna, structure,
+crossings, placement and gatesim, pass on the routed top; they fail here only because ``signoff/pending`` still listed them,
 and their rows are now removed. The equivalence miss is the ``ring_clk``
 scan chain, which the layout stitches through the top's ring flip-flops
 ahead of lane 0's ``scan_in[1]``.

@@ -39,7 +39,7 @@ freeze).
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Setup slack at SS, lane | not negative | +102.9 ps | lane-signoff-1 |
 | Hold slack at FF, lane | not negative | +2.7 ps | lane-signoff-1 |
-| Setup and hold slack, top | not negative | flow's final report: setup -20.7 ps, hold -84.4 ps | top-route-3 |
+| Setup and hold slack, top | not negative | setup -20.7 ps SS; hold -31.8 ps TT, -79.8 ps FF (sign-off slack check, miss) | top-route-3 |
 | Flat timing of the hierarchy, SS and FF | not negative | setup -24.1 ps SS, +142.2 ps FF; hold +13.0 ps SS, -79.8 ps FF (func) (miss) | top-route-3 |
 | Skew within a lane | at most 80 ps | 82.5 ps at SS, 44.3 ps at FF (miss) | lane-route-1 |
 | Skew across the hierarchy | at most 100 ps | `clk` 143.2 ps SS, 90.9 ps FF; `ring_clk` 201.8 ps SS, 156.4 ps FF (miss) | top-route-3 |
@@ -52,7 +52,7 @@ freeze).
 | DRC, LVS | kit decks | lane clean; top: 1,376 router violations left, sign-off run not finished | lane-signoff-1, top-route-3 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on the lane's final netlist and on the top's netlist after its tree and hold repair | lane-route-1, top-route-2 |
+| Scan shift, every chain at 100 MHz | passes | passes on the final netlists of both levels, ten chains | lane-route-1, top-route-3 |
 | No control output unknown after reset | passes | passes | four-state reset simulation |
 | Lane cells at first synthesis | 24,000 planned | 14,665 (10 macros) | lane-place-1 |
 | Top cells at synthesis, lanes as blocks | 16,000 planned | 42,961 | top-place-4 |
