@@ -295,8 +295,10 @@ shift ran as well: ``shift`` mode at SS passes (setup +480.7 ps, hold
 +13.0 ps), the gaps between lanes are 11.664 um and the channel 11.880 um
 (limit 12), and the scan shift simulation passes every chain on the final
 netlists (ten chains; 9,148 flip-flops on the top's ``clk`` chain, 1,948 in
-each lane's, 1,672 on ``ring_clk``). The ``shift`` mode at FF and the reset
-simulation were still running when this record was written.
+each lane's, 1,672 on ``ring_clk``). The ``shift`` mode at FF finds the same hold misses as
+``func`` (-79.8 ps in the TAP, -0.3 ps into lane 1, -28.6 ps out of lane
+7). The four-state reset simulation of the top with its lanes passes (no
+control output unknown after reset).
 
 Whole sign-off run
 ------------------
@@ -340,8 +342,13 @@ which quote the old pending rows, cut)::
    FAIL  macros       7 of 8 items passed, 1255 s
    OPEN  rtl          5 of 6 items passed, 1534 s
            fail macros: 1 of 1208 macro inputs differ from the RTL: u_lane_0/scan_in[1]
+   FAIL  exceptions   3 of 4 items passed, 1714 s
+   OPEN  clocks       20 of 22 items passed, 1715 s
+           fail slew/func/TT: 305.4 ps (at most 60), u_tap/state[9]$_DFF_PN0_/CLK; 40 of 9839 pins over
+   FAIL  constrained  19 of 20 items passed, 1715 s
+   FAIL  sdc          24 of 25 items passed, 1716 s
 
-Parasitics, corners, power, grid and macros, like antenna, structure,
+Exceptions, constrained, sdc, parasitics, corners, power, grid and macros, like antenna, structure,
 crossings, placement and gatesim, pass on the routed top; they fail here only because ``signoff/pending`` still listed them,
 and their rows are now removed. The equivalence miss is the ``ring_clk``
 scan chain, which the layout stitches through the top's ring flip-flops
