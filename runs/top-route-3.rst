@@ -304,8 +304,11 @@ Whole sign-off run
 ------------------
 
 ``signoff run signoff/bje_top.toml -j 12`` on this database was started
-after the GDS and had not finished when this record was written. Its first
-lines::
+after the GDS and stopped at the working session's end, 35 minutes in,
+before routing, ir, drc and lvs had reported, so it has no verdict and
+nothing was recorded in ``runs/signoff.csv``. Its drc had cut the GDS into
+794 windows and finished 19 of them in their first 7 minutes, about four
+to five hours for all of them at that rate. Its lines::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 70 s

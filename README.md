@@ -28,7 +28,9 @@ west-edge stream pins. On the routed top, flat timing misses setup by
 24.1 ps at SS on the result ready port and hold by 79.8 ps at FF inside the
 TAP, and the skew across the hierarchy is 143.2 ps on `clk` at SS against
 100. No repair after routing has been run yet. The top's whole sign-off run
-on this database had not finished when this status was written. `signoff/pending` lists every miss with its figure and run. The
+on this database reported every check but routing, IR, DRC and LVS and was
+stopped at the working session's end; its DRC alone would have taken about
+four to five hours. `signoff/pending` lists every miss with its figure and run. The
 RTL is frozen at commit `d952f7d` (see the specification, section RTL
 freeze).
 
@@ -47,9 +49,9 @@ freeze).
 | Lane utilization | 54% at start | 54.1% placed, 55.1% final | lane-route-1 |
 | Gaps between lanes, channel | at most 12 um | 11.664 um, 11.88 um | top-place-7 (floorplan check) |
 | Static IR drop, lane | at most 0.6% | 1.054% VDD, 1.042% VSS (miss) | lane-signoff-1 |
-| Static IR drop, top | at most 1.8% | sign-off run on the routed top not finished | top-route-3 |
-| Virus power | | lane 64.8 mW; top: sign-off run not finished | lane-signoff-1, top-route-3 |
-| DRC, LVS | kit decks | lane clean; top: 1,376 router violations left, sign-off run not finished | lane-signoff-1, top-route-3 |
+| Static IR drop, top | at most 1.8% | not reported: the sign-off run was stopped first | top-route-3 |
+| Virus power | | lane 64.8 mW; top: the power check passes, its figure is in the stopped run's report only | lane-signoff-1, top-route-3 |
+| DRC, LVS | kit decks | lane clean; top: 1,376 router violations left, DRC and LVS not reported (run stopped) | lane-signoff-1, top-route-3 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, top 30 and 20 | signoff mutants |
 | Scan shift, every chain at 100 MHz | passes | passes on the final netlists of both levels, ten chains | lane-route-1, top-route-3 |
