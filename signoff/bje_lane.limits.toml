@@ -35,3 +35,7 @@ fakeram_256x128 = 3.0
 fakeram7_256x32 = 1.0
 fakeregfile_64x64 = 1.4
 fakeregfile_128x64 = 1.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 17900

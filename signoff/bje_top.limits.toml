@@ -87,3 +87,7 @@ min = 990
 [[goal]]
 figure = "bench_result_pairs_per_kcycle"
 min = 3960
+
+[[goal]]
+figure = "die_area_um2"
+max = 388400
