@@ -17,7 +17,7 @@ SCAN_SIM = SCAN_LANE_ODB=$(SCAN_LANE_ODB) SCAN_TOP_ODB=$(SCAN_TOP_ODB) \
 	SCAN_LANE_CHAINS='$(SCAN_LANE_CHAINS)' SCAN_TOP_CHAINS='$(SCAN_TOP_CHAINS)' SIM_CORES=$(SIM_CORES) \
 	bash scripts/scan_shift/scan_sim.sh
 
-.PHONY: scan-sim-lane scan-sim-top scan-sim-cases reset-sim reset-sim-cases sim-case-always
+.PHONY: scan-sim-lane scan-sim-top scan-sim-cases reset-sim reset-sim-cases bench-cases sim-case-always
 
 scan-sim-lane:
 	@test -f $(SCAN_LANE_ODB) || { echo "scan-sim-lane: $(SCAN_LANE_ODB) is missing"; exit 1; }
@@ -72,3 +72,21 @@ reset-sim-cases:
 	! $(MAKE) --no-print-directory reset-sim RESET_ARGS="$$(cat tests/cases/reset_sim_ring_reset_dropped.args)" \
 		RESET_WORK=$(SIMS)/cases/reset_ring_reset_dropped RESET_REPORT=$(SIMS)/cases/reset_ring_reset_dropped.rpt
 	grep -q 'is X or Z' $(SIMS)/cases/reset_ring_reset_dropped.rpt
+
+# the lane bench must reject a lane whose res_done rises before any end marker
+BENCH_CASE_WORK ?= $(SIMS)/cases/bench_done_without_marker
+BENCH_CASE_SOURCES = $(patsubst rtl/bje_lane_output.sv,$(BENCH_CASE_WORK)/bje_lane_output.sv,$(shell python3 -c \
+  'import json, tomllib; bench = tomllib.load(open("signoff/bje_lane.toml", "rb"))["extra_bench"][0]; \
+  print(*json.load(open("designs/bje_lane.json"))["files"], *bench["files"])'))
+
+bench-cases:
+	rm -rf $(BENCH_CASE_WORK)
+	mkdir -p $(BENCH_CASE_WORK)
+	sed -f tests/cases/bench_done_without_marker.sed rtl/bje_lane_output.sv > $(BENCH_CASE_WORK)/bje_lane_output.sv
+	! cmp -s rtl/bje_lane_output.sv $(BENCH_CASE_WORK)/bje_lane_output.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_CORES) \
+		--Mdir $(BENCH_CASE_WORK)/obj --top-module bje_lane_tb -o bench \
+		$(BENCH_CASE_SOURCES) sim/cells/ICGx1_ASAP7_75t_R.sv sim/macros/*.sv > $(BENCH_CASE_WORK)/build.log 2>&1
+	$(BENCH_CASE_WORK)/obj/bench +seed=1 +period_ns=1 > $(BENCH_CASE_WORK)/sim.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(BENCH_CASE_WORK)/sim.log
+	grep -q 'res_done high before an end marker' $(BENCH_CASE_WORK)/sim.log

@@ -22,6 +22,12 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.sv"]
 
+# the lane alone, with its interface rules checked at its pins
+[[extra_bench]]
+top = "bje_lane_tb"
+files = ["tb/bje_macro_fault_pkg.sv", "model/bje_model_pkg.sv", "tb/bje_tb_pkg.sv", "tb/bje_lane_checker.sv", "tb/bje_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/bje_lane_func.sdc"]
