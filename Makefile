@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 -include flow/top.mk
 -include flow/checks_sim.mk
 -include flow/checks_measure.mk
+-include flow/checks_views.mk
 
 # the top is synthesized and placed against the placed lane's abstract
 $(TOP_FLOW)/synth.sum $(TOP_FLOW)/place.sum: | lane-abstract-placed

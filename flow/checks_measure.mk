@@ -32,10 +32,10 @@ MEASURE_LOGS := $(MEASURE_WORK)/$(MEASURE_STAGE)
 export MEASURE_UNANNOTATED ?= clkload*/Y */clkload*/Y
 
 # Liberty of a corner as the lane's flow reads it: the platform's
-# SLOW_LIB_FILES or FAST_LIB_FILES, with the macros
+# SLOW_LIB_FILES, TYP_LIB_FILES or FAST_LIB_FILES, with the macros
 measure_libs = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/lane/config.mk) WORK_HOME=$(abspath $(MEASURE_WORK)) \
-  print-$(if $(filter fast,$(1)),FAST,SLOW)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
+  print-$(if $(filter fast,$(1)),FAST,$(if $(filter typ,$(1)),TYP,SLOW))_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
 
 MEASURE_STA = sta -no_init -no_splash -threads 2 -exit
 MEASURE_OPENROAD = openroad -no_init -no_splash -threads 2 -exit

@@ -131,6 +131,16 @@ each lane's SPEF by instance). `scan-sim-cases`, `reset-sim-cases` and
 `measure-cases` run them on damaged inputs from `tests/cases/`, which must
 fail.
 
+`make views` writes the hand-off views of both levels from their final
+databases into `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF,
+netlist, SPEF per corner and the top's SDC for func and shift), listed with
+their writers in `build/views/MANIFEST`, and times the top's hand-off netlist
+flat in sta at SS and FF (`build/views/timing_summary.txt`). `make timing`
+writes the ten worst setup and hold paths and an endpoint slack histogram at
+SS and FF in both modes for the lane alone, the top with the lanes as Liberty
+blocks and the whole hierarchy flat (`build/timing/`). Both are reports for
+integration, not a sign-off verdict.
+
 `bash .ci/run` is the test command: the bench, coverage and mutants at both
 levels, the lane through placement with its gate and floorplan check (each
 also run on a damaged input, which must fail), the top placed against the
