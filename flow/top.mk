@@ -40,11 +40,12 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/lane_clock.tcl
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
-TOP_FINAL_INPUTS = $(TOP_FLOW)/route.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk \
+TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/layer_rc.tcl
+TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk \
 	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
-.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-final top-check top-bumps top-gate-again top-check-again top-check-cases FORCE
+.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-eco top-final top-check top-bumps top-gate-again top-check-again top-check-cases FORCE
 
 top-synth: $(TOP_FLOW)/synth.done
 top-gate: $(TOP_FLOW)/global.done
@@ -52,6 +53,7 @@ top-place: $(TOP_FLOW)/place.done
 top-check: $(TOP_FLOW)/check.done
 top-cts: $(TOP_FLOW)/cts.done
 top-route: $(TOP_FLOW)/route.done
+top-eco: $(TOP_FLOW)/eco.done
 top-final: $(TOP_FLOW)/final.done
 
 # A summary changes only with the content of its inputs and settings, so a
@@ -79,7 +81,10 @@ $(TOP_FLOW)/cts.sum: FORCE | lane-abstract $(TOP_FLOW)/place.done
 $(TOP_FLOW)/route.sum: FORCE | $(TOP_FLOW)/cts.done
 	$(call top_summary,route,$(TOP_ROUTE_INPUTS))
 
-$(TOP_FLOW)/final.sum: FORCE | lane-final $(TOP_FLOW)/route.done
+$(TOP_FLOW)/eco.sum: FORCE | $(TOP_FLOW)/route.done
+	$(call top_summary,eco,$(TOP_ECO_INPUTS))
+
+$(TOP_FLOW)/final.sum: FORCE | lane-final $(TOP_FLOW)/eco.done
 	$(call top_summary,final,$(TOP_FINAL_INPUTS))
 
 $(TOP_FLOW)/check.sum: FORCE
@@ -111,10 +116,17 @@ top-grt: $(TOP_FLOW)/cts.done
 
 $(TOP_FLOW)/route.done: $(TOP_FLOW)/route.sum $(TOP_FLOW)/cts.done
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/routing.mk do-route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
+	touch $@
+
+# timing repair on the routed database, then the fill cells again
+$(TOP_FLOW)/eco.done: $(TOP_FLOW)/eco.sum $(TOP_FLOW)/route.done
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # final database, netlist, SPEF and the GDS with the lanes merged in
-$(TOP_FLOW)/final.done: $(TOP_FLOW)/final.sum $(TOP_FLOW)/route.done
+$(TOP_FLOW)/final.done: $(TOP_FLOW)/final.sum $(TOP_FLOW)/eco.done
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/final.mk do-finish
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/final.mk do-gds
 	touch $@
