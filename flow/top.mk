@@ -40,7 +40,8 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/lane_clock.tcl
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
-TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/layer_rc.tcl
+TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_extract.tcl \
+	flow/top/layer_rc.tcl
 TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk \
 	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
@@ -121,7 +122,11 @@ $(TOP_FLOW)/route.done: $(TOP_FLOW)/route.sum $(TOP_FLOW)/cts.done
 
 # timing repair on the routed database, then the fill cells again
 $(TOP_FLOW)/eco.done: $(TOP_FLOW)/eco.sum $(TOP_FLOW)/route.done
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_before ECO_ODB=5_2_route_routed.odb ECO_LABEL=before
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb ECO_LABEL=after
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

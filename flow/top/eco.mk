@@ -2,11 +2,12 @@
 # routing.mk alone, so an edit here reruns only this stage and the final one.
 include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk
 
-# Repair is off. On the routed top the detailed router did not keep the
-# untouched nets' wires: after the stage changed 14 cells and stripped 34
-# nets, its first iteration stood at 1,197,137 violations half-way (run
-# top-route-4), although the same stage on the routed lane leaves every
-# other net alone. The stage still extracts and reports the routed top.
+# Repair is off on the top. Its first trial extracted in the same session
+# as the router, which then laid every net again (1,197,137 violations
+# half-way through its first iteration, run top-route-4). With the
+# extraction in a session of its own the stage kept every untouched net on
+# the lane (run lane-eco-1), but it has not yet run on the top. The stage
+# still extracts and reports the routed top.
 export ECO_REPAIR = 0
 
 # Repair reads the extracted wires, so its margins only cover the nets that

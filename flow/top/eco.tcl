@@ -4,25 +4,14 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# extracted wires
-# As in the final report, they go through a SPEF so that every corner reads
-# them; extract_parasitics alone annotates one.
-define_process_corner -ext_model_index 0 X
-proc eco_extract {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_eco_$label.spef
-  write_spef $spef
-  read_spef $spef
-  report_worst_slack -max -digits 2
-  report_worst_slack -min -digits 2
-  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  utl::info FLW 571 [format "eco %s, extracted, worst over the corners: setup %.2f ps (TNS %.2f ps), hold %.2f ps" \
-    $label $setup [expr {[sta::total_negative_slack_cmd max] * 1e12}] $hold]
-  return [list $setup $hold]
-}
-
-lassign [eco_extract before] setup hold
+# The extracted wires come from a session of their own (eco_extract.tcl).
+# After an extraction in the same session the detailed router laid every
+# net again on top of its wires (221,709 violations at 30% of its first
+# iteration on the lane, against 15 without the extraction).
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {!$::env(ECO_REPAIR)} {
   utl::info FLW 576 "eco: repair is off (ECO_REPAIR), 0 cells changed, 0 nets rerouted"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
@@ -43,12 +32,10 @@ foreach inst [$block getInsts] {
 }
 
 # repair against the extracted wires
-# Placement estimates are set up first so that the resizer re-estimates only
-# the nets that it changes; the SPEF read after them keeps every other net
-# on its extracted wires. Only endpoints within the margins are repaired,
-# setup by sizing and pin swaps before any buffer.
-estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+# The placement estimates above make the resizer re-estimate only the nets
+# that it changes; the SPEF read after them keeps every other net on its
+# extracted wires. Only endpoints within the margins are repaired, setup by
+# sizing and pin swaps before any buffer.
 global_route -start_incremental
 if {$repair_setup} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
@@ -107,5 +94,4 @@ if {![design_is_routed]} {
   utl::error FLW 575 "eco: the design has unrouted nets after the detailed router"
 }
 
-eco_extract after
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,0 +1,17 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_ODB) 5_1_grt.sdc
+source [file join [file dirname [info script]] layer_rc.tcl]
+set_propagated_clock [all_clocks]
+
+# As in the final report, the wires go through a SPEF so that every corner
+# reads them; extract_parasitics alone annotates one.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_eco_$::env(ECO_LABEL).spef
+write_spef $spef
+read_spef $spef
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+utl::info FLW 571 [format "eco %s, extracted, worst over the corners: setup %.2f ps (TNS %.2f ps), hold %.2f ps" \
+  $::env(ECO_LABEL) [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
