@@ -7,7 +7,7 @@ import zlib
 
 import numpy as np
 
-USAGE = "usage: ir_map.py NET.voltage.csv SUPPLY_V vdd|vss OUTPUT.png [WIDTH]"
+USAGE = "usage: ir_map.py NET.voltage.csv SUPPLY_V vdd|vss OUTPUT.png [WIDTH [FULL_SCALE_PERCENT]]"
 
 
 def column(header, start):
@@ -33,10 +33,11 @@ def write_png(path, rgb):
 
 
 def main():
-    if len(sys.argv) not in (5, 6):
+    if len(sys.argv) not in (5, 6, 7):
         sys.exit(USAGE)
     voltage_path, supply, rail, png_path = sys.argv[1:5]
-    width = int(sys.argv[5]) if len(sys.argv) == 6 else 400
+    width = int(sys.argv[5]) if len(sys.argv) >= 6 else 400
+    full_scale = float(sys.argv[6]) if len(sys.argv) == 7 else None
     supply = float(supply)
     if rail not in ("vdd", "vss"):
         sys.exit(USAGE)
@@ -71,16 +72,20 @@ def main():
         if np.isnan(grid[row, col]) or value > grid[row, col]:
             grid[row, col] = value
 
-    # blue at no drop to red at the worst node; white where no node lies
+    # blue at no drop to red at the worst node, or at the full scale given so
+    # that a pair of maps shares one scale; white where no node lies
     worst = float(np.nanmax(grid))
-    scale = np.clip(grid / worst, 0.0, 1.0) if worst > 0 else np.zeros_like(grid)
+    top = full_scale if full_scale else worst
+    if top < worst:
+        sys.exit(f"ir_map: worst drop {worst:.3f}% lies above the full scale of {top}%")
+    scale = np.clip(grid / top, 0.0, 1.0) if top > 0 else np.zeros_like(grid)
     rgb = np.full((height, width, 3), 255, dtype=np.uint8)
     filled = ~np.isnan(grid)
     rgb[filled, 0] = (255 * scale[filled]).astype(np.uint8)
     rgb[filled, 1] = (64 * (1.0 - np.abs(2 * scale[filled] - 1.0))).astype(np.uint8)
     rgb[filled, 2] = (255 * (1.0 - scale[filled])).astype(np.uint8)
     write_png(png_path, rgb)
-    print(f"ir_map: {rail} worst drop {worst:.3f}% of {supply} V over {len(points)} nodes, "
+    print(f"ir_map: {rail} worst drop {worst:.3f}% of {supply} V (full scale {top:.3f}%) over {len(points)} nodes, "
           f"{(x1 - x0):.1f} x {(y1 - y0):.1f} um, written to {png_path}")
 
 
