@@ -224,6 +224,59 @@ the design as built.
      - Run top-place-8: the ``tck`` tree of depth 2 and 228 um average sink
        wire, worst ``tck`` slew 20 ps at SS on placement estimates. The
        routed figure is planned.
+   * - 17
+     - The lane's grid fed each SRAM, 8.36 um wide and drawing up to 7 mW,
+       through one or two M5 straps and their two-cut V4 and V5 arrays,
+       and the rows beside the macro columns and at the pins through up to
+       4.7 um of 18 nm rail: static drop 1.054% against 0.6% (run
+       lane-signoff-1). One M5 strap overlapped the banks' rails by 40 nm
+       and left 218 vias out.
+     - serious
+     - M5 pairs every 1.056 um over each macro, clear of its rail ends and
+       landing on every M6 strap; M3 every 2.7 um and M4 every 5.4 um in
+       the core, the M3 offset clear of every row end and V3 arrays of
+       three cuts (the specification, section Power grid and IR drop).
+     - Runs lane-route-2 (0.369% on both rails) and lane-route-3 with its
+       sign-off run lane-signoff-3.
+   * - 18
+     - The macro stacks abutted. A bank's lowest read-data pin lies 48 nm
+       above its south edge, and its wire could not keep its M4 spacing
+       from the bank below: two router markers in all 64 iterations (run
+       lane-route-1).
+     - moderate
+     - The stacks leave 0.288 um between macros.
+     - Run lane-route-2: no router marker.
+   * - 19
+     - The flow buffers the lane's ports before the scan chains are
+       stitched, while ``scan_out`` is tied off, so each chain's last
+       flip-flop drove its port directly (run lane-signoff-1).
+     - moderate
+     - A port buffer is added once the chain is stitched.
+     - Run lane-signoff-2: the electrical check passes.
+   * - 20
+     - The SRAM clock feeds aimed at the registers' mean estimated arrival,
+       but after routing the registers arrived about 65 ps later than their
+       estimate and the one-pin SRAM leaves only -10 to +30 ps later, so
+       the SRAMs set the early end of the spread: 82.5 ps at SS against
+       80 (run lane-route-1).
+     - moderate
+     - The feeds aim 25 ps past the registers' latest estimate, and a relay
+       also serves an SRAM that is early from every net.
+     - Run lane-route-2: 60.1 ps at SS, 47.5 at FF.
+   * - 21
+     - The repair after routing made the detailed router lay every net
+       again (767,201 violations a tenth of the way through its first
+       iteration, and 1,197,137 half-way in a second trial, run
+       top-route-4). On the lane the cause showed: an extraction in the
+       same session as the router.
+     - serious
+     - The ECO stage extracts in a session of its own, repairs only the
+       endpoints within its margins against the extracted wires, strips
+       only the changed nets and lets the router's incremental iterations
+       route them.
+     - Run lane-eco-1: one cell resized, five nets routed, every other net
+       kept, setup +104.0 to +118.9 ps. Repair stays off on the top until it
+       has run there.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

@@ -654,6 +654,15 @@ pins on M6. The top grid joins the lanes' M6 pins with M7 straps and feeds
 them through M8 and M9 straps from bumps on a 50 um grid, VDD and VSS
 alternating. Pads are modelled by their footprint on the M9 straps.
 
+In the lane, each SRAM draws its current through M4 rails across its whole
+width, so M5 pairs run over every macro at a 1.056 um pitch, offset so that
+no pair straddles a rail's end, and each lands on every M6 strap that
+crosses it. In the core, M3 pairs every 2.7 um keep the runs of the 18 nm
+M1 and M2 rails short beside the macro columns and under the dense rows of
+port flip-flops, and M4 pairs run every 5.4 um. No M3 strap may lie across
+the end of a row, where a rail would end inside a via, and V3 arrays take
+three cuts, because the grid ends an M4 strap flush with its last M3 strap.
+
 The static drop must stay within 3% per rail at 1.25 times the virus power.
 Static drop scales linearly with current, so at the virus power that the IR
 check measures the limit is 3% / 1.25 = 2.4%. The drops of the two levels

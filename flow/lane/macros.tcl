@@ -11,6 +11,11 @@ set core_right [expr {double([$core xMax]) / $micron}]
 set core_top [expr {double([$core yMax]) / $micron}]
 set grid 0.048
 
+# A bank's lowest read-data pin sits 48 nm above its south edge, too close
+# to a macro abutting below for the pin's M4 wire to keep its spacing, so
+# the stacks leave a gap between macros.
+set gap 0.288
+
 set by_master {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -33,7 +38,7 @@ foreach master {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64 fakeregfile_12
   lappend east {*}[lrange $names $half end]
 }
 
-proc stack_macros {names side top left right grid} {
+proc stack_macros {names side top left right grid gap} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   foreach name $names {
@@ -51,12 +56,12 @@ proc stack_macros {names side top left right grid} {
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus LOCKED
-    set top $y
+    set top [expr {$y - $gap}]
   }
 }
 
-stack_macros $west west $core_top $core_left $core_right $grid
-stack_macros $east east $core_top $core_left $core_right $grid
+stack_macros $west west $core_top $core_left $core_right $grid $gap
+stack_macros $east east $core_top $core_left $core_right $grid $gap
 
 # keep the global placer back from the macro pins
 # Each bank brings 269 pins to one edge. A soft blockage beside every pin

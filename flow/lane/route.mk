@@ -20,6 +20,11 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # the SRAMs' own leaf buffers
+# After routing, the registers spread from 246 to 299 ps at SS, about 25 ps
+# either side of a point 42 ps past their latest estimate of 230 ps, less the
+# SRAM pins' own mean shift of +14 ps (runs lane-route-1 and this tree's
+# estimate), so the SRAMs aim 25 ps past the latest register.
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export MACRO_CLOCK_RELAY = BUFx12_ASAP7_75t_L
-export MACRO_CLOCK_TOLERANCE_PS = 20
+export MACRO_CLOCK_OFFSET_PS = 25
+export MACRO_CLOCK_TOLERANCE_PS = 10

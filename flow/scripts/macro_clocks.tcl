@@ -130,8 +130,12 @@ proc best_feed {input chain pin target} {
 
 # Each SRAM gets a leaf buffer of its own beside its clock pin. The buffer
 # is fed from one net on the way from the nearest register leaf up to the
-# root, the one that brings the SRAM's clock nearest the registers' mean
-# arrival, each tried in turn and measured. The banks' clock pins lie up to
+# root, the one that brings the SRAM's clock nearest a target a little past
+# the registers' latest arrival, each tried in turn and measured. Routing
+# moves the two apart: the registers' arrivals at SS came out about 65 ps
+# later than this estimate, and the SRAM pins, each on a one-pin leaf, only
+# -10 to +30 ps (run lane-route-1). Aimed at the registers' mean, the SRAMs
+# ended at the early end of the routed spread and set the lane's skew. The banks' clock pins lie up to
 # 130 um north of the nearest register leaf, so they take nets nearer the
 # root; the register files beside their registers take the leaf's parent.
 proc reconnect_macro_clocks {} {
@@ -150,9 +154,10 @@ proc reconnect_macro_clocks {} {
     foreach pin [all_registers -clock [get_clocks $root_name] -clock_pins -edge_triggered] {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
-    dict set targets $root_name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "macro clocks: %s registers' mean arrival %.1f ps over %d registers" $root_name \
-      [dict get $targets $root_name] [llength $arrivals]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set targets $root_name [expr {[tcl::mathfunc::max {*}$arrivals] + $::env(MACRO_CLOCK_OFFSET_PS)}]
+    puts [format "macro clocks: %s registers' mean arrival %.1f ps, latest %.1f ps over %d registers" \
+      $root_name $mean [dict get $targets $root_name] [llength $arrivals]]
   }
 
   set chosen {}
@@ -189,8 +194,9 @@ proc reconnect_macro_clocks {} {
     [$buffer findITerm A] connect $best
 
     # A bank whose clock is still late even from the root buffer's net is
-    # too far for one buffer: a relay halfway along the feed takes the wire.
-    if {$best_error <= $::env(MACRO_CLOCK_TOLERANCE_PS) || $arrival < $target} {
+    # too far for one buffer, and one that is early from every net needs a
+    # stage more: a relay halfway along the feed does both.
+    if {$best_error <= $::env(MACRO_CLOCK_TOLERANCE_PS)} {
       continue
     }
     incr relays
