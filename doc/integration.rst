@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Kasungu-BJE is delivered as a hard block for ASAP7 at 1.0 GHz. It occupies
-an L inside a 600 x 600 um bounding box and is placed four times on the
+an L inside a 623.16 x 623.16 um bounding box and is placed four times on the
 chip. Its logic is specified in the Specification and its ports, registers
 and TAP in the Interface document. These notes cover what the chip needs to
 place, clock, reset, power, test and program it.
@@ -10,8 +10,8 @@ place, clock, reset, power, test and program it.
 Outline and keep-out
 --------------------
 
-The L is the bounding box less its north-east quarter (x and y from 300 to
-600 um, from the south-west corner). That quarter is reserved for the sort
+The L is the bounding box less its north-east quarter (x and y from 311.58
+to 623.16 um, from the south-west corner). That quarter is reserved for the sort
 unit's SRAMs. The block places no row, cell, wire or strap there, and the
 chip may use it fully. Over the rest of the L the block uses all layers up
 to M9, so chip wiring does not cross it.
@@ -28,7 +28,7 @@ Pins
      - Pins
      - Count
    * - West
-     - y 0 to 300
+     - y 0 to 311.58
      - ``clk``, ``rst_n``, probe stream (131), build stream (131), register
        ring with ``ring_clk`` and ``ring_rst_n`` (20)
      - 284
@@ -291,11 +291,64 @@ register must not be written while an apply is pending. The apply waits
 until the engine is idle, so during a probe packet ``APPLY`` reads 1 until
 all accepted probes have left the result port.
 
+Measured figures
+----------------
+
+The figures below come from the routed databases of runs lane-route-3
+(the lane) and top-route-4 (the top, built on the lane of lane-route-1),
+their sign-off runs lane-signoff-3 and top-signoff-3 and the project's
+own measures. Figures that involve the SRAMs rest on the kit's
+typical-only macro views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Lane clock insertion to its registers (``clk``)
+     - 259 ps
+     -
+     - lane-signoff-3
+   * - Skew within a lane (``clk``)
+     - 48.8 ps
+     - 34.5 ps
+     - lane-route-3
+   * - Skew across the block (``clk``), pin to every register
+     - 125.5 ps (645.9 to 771.4 ps)
+     - 86.8 ps
+     - top-route-4
+   * - Skew across the block (``ring_clk``)
+     - 281.4 ps (609.8 to 891.2 ps)
+     - 220.8 ps
+     - top-route-4
+   * - Worst setup, whole hierarchy flat (``func``)
+     - -0.7 ps, ``m_result_tready`` to ``u_merge``
+     - +167.2 ps
+     - top-route-4
+   * - Worst hold, whole hierarchy flat (``func``)
+     - +14.1 ps
+     - +0.6 ps
+     - top-route-4
+
+The skew across the block misses its 100 ps, so the chip must not rely on
+it when it balances its own registers against the block's ports. The
+block's Liberty view gives the insertion delay to each port register.
+
+Virus power is 64.9 mW a lane (lane-signoff-3) and about 546 mW for the
+block with each lane at its own figure (top-signoff-3). Static drop at that
+power is 0.372% on VDD and 0.369% on VSS inside a lane and 1.673% and
+1.712% from the bumps to the lanes' pins, 2.1% in all, or 2.6% at 1.25
+times the virus power against the 3% of this budget.
+
 Deliverables
 ------------
 
-The Makefile builds each view from a clean checkout with the installed
-tools.
+``make views`` writes each view from the final databases into
+``build/views``, with a manifest that names the tool and stage that wrote
+it, and ``make timing`` writes setup and hold reports at SS and FF for both
+modes, for the lane, the top and the whole hierarchy.
 
 .. list-table::
    :header-rows: 1

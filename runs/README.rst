@@ -176,3 +176,51 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - not run
      - 150,654 with the lanes
+   * - lane-route-2
+     - GDS (grid, macro gaps, scan buffers, SRAM clock target)
+     - +49.6 (lane-signoff-2)
+     - 0
+     - +3.0 (FF)
+     - 0 at global route
+     - 0 router markers; deck: V2.M2.EN.1 96, V3.M4.EN.2 47 on 41 of 203 windows
+     - 9,423 cells and macros
+   * - lane-signoff-2
+     - whole sign-off on lane-route-2, SIGNOFF FAIL (drc; routing, ir and electrical pass under stale pending rows)
+     - +49.6
+     - 0
+     - +3.0 (FF)
+     - 0
+     - as lane-route-2
+     - as lane-route-2
+   * - lane-eco-1
+     - ECO stage on lane-route-1's database (1 cell resized, 5 nets rerouted)
+     - +104.0 to +118.9 (extracted)
+     - 0
+     - +5.3 (SS)
+     - not run
+     - 53 router markers after three incremental iterations
+     - 9,498
+   * - top-route-4
+     - GDS (top-place-10's placement; ECO stage with repair off)
+     - +31.97 (extracted, flow's final report)
+     - 0
+     - -3.62 (extracted, one endpoint)
+     - 0
+     - 34 router violations left after 8 iterations
+     - 150,654 with the lanes
+   * - lane-route-3
+     - GDS (M3 straps clear of the row ends, three-cut V3)
+     - +79.1 (lane-signoff-3)
+     - 0
+     - +3.7 (FF)
+     - 0 at global route
+     - 0 router markers
+     - 9,423 cells and macros
+   * - lane-signoff-3
+     - whole sign-off on lane-route-3, recorded, SIGNOFF PASS
+     - +79.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - deck clean on 41 of 203 windows
+     - 9,423 cells and macros
