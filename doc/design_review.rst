@@ -210,7 +210,8 @@ the design as built.
        Hub, channel and strip).
      - Run top-place-9, at global route: the patch's M3 use 68.6%, its
        gcells over 80% on M3 from 2,679 to 941, the top's wire 12% shorter.
-       Detailed routing of this placement is planned.
+       Run top-route-4: no router violation left over the storage, 34 in
+       the band under it.
    * - 16
      - The plan put the TAP in the hub but did not hold its data register,
        which captures the 80 BIST fail bits. Placement spread it after the
@@ -222,8 +223,9 @@ the design as built.
        during global placement; the core clock's fail flip-flops carry the
        bits in from the lanes.
      - Run top-place-8: the ``tck`` tree of depth 2 and 228 um average sink
-       wire, worst ``tck`` slew 20 ps at SS on placement estimates. The
-       routed figure is planned.
+       wire, worst ``tck`` slew 20 ps at SS on placement estimates. Run
+       top-signoff-3: ``tck`` meets the clock slew limit and the TAP meets
+       hold.
    * - 17
      - The lane's grid fed each SRAM, 8.36 um wide and drawing up to 7 mW,
        through one or two M5 straps and their two-cut V4 and V5 arrays,

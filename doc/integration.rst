@@ -296,8 +296,8 @@ Measured figures
 
 The figures below come from the routed databases of runs lane-route-3
 (the lane) and top-route-4 (the top, built on the lane of lane-route-1),
-their sign-off runs lane-signoff-3 and top-signoff-3 and the project's
-own measures. Figures that involve the SRAMs rest on the kit's
+the sign-off run lane-signoff-3 and the checks that reported in
+top-signoff-3, and the project's own measures. Figures that involve the SRAMs rest on the kit's
 typical-only macro views and are estimates.
 
 .. list-table::
@@ -337,7 +337,7 @@ it when it balances its own registers against the block's ports. The
 block's Liberty view gives the insertion delay to each port register.
 
 Virus power is 64.9 mW a lane (lane-signoff-3) and about 546 mW for the
-block with each lane at its own figure (top-signoff-3). Static drop at that
+block with each lane at its own figure (top-signoff-2). Static drop at that
 power is 0.372% on VDD and 0.369% on VSS inside a lane and 1.673% and
 1.712% from the bumps to the lanes' pins, 2.1% in all, or 2.6% at 1.25
 times the virus power against the 3% of this budget.

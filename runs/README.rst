@@ -224,3 +224,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - deck clean on 41 of 203 windows
      - 9,423 cells and macros
+   * - top-signoff-3
+     - whole sign-off on top-route-4, no verdict (DRC still running at landing)
+     - met
+     - 0
+     - -4.7 (FF), -0.6 (TT), one endpoint
+     - 0
+     - 41,394 routing markers (patch wires lost); 6 LVS shorts; DRC not finished
+     - 150,654 with the lanes

@@ -74,8 +74,16 @@ extraction in the same session the router lays every net again on top of
 its wires (221,709 violations at 30% of its first iteration, against 15
 without the extraction, run lane-eco-1). The stage now extracts in a
 separate session, and its repair is off on the top (``ECO_REPAIR = 0`` in
-``flow/top/eco.mk``) until it has run there, so this database went to the
-final stage as the router left it.
+``flow/top/eco.mk``) until it has run there.
+
+This run's database went through the stage's first form with repair off:
+it extracted, then wrote ``5_2_route.odb`` from the same session. The
+extraction drops the router's patch wires, so the database that reached
+the final stage had lost them, which the sign-off run top-signoff-3 found
+(36,285 minimum-area and 5,054 corner-spacing markers). The stage as now
+committed writes the database from a session without extraction. The
+final stage has not yet been run again from the router's own database
+(``5_2_route_routed.odb``, kept).
 
 The flow's final report, on the extracted database at SS: setup +31.97 ps,
 TNS 0, one hold violation; six pins over the 320 ps slew limit, worst

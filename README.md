@@ -9,92 +9,63 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_lane routed, run lane-route-1](runs/lane-route-1.png)
+![bje_top routed with its eight lanes, run top-route-4](runs/top-route-4.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The lane has been taken to GDS and through a
-whole sign-off run, which gives SIGNOFF OPEN with three open checks. The top
-has been routed and written to GDS once (run top-route-3) and taken through
-two whole sign-off runs on that database (runs top-signoff-1 and
-top-signoff-2, the second recorded in `runs/signoff.csv`). The second
-gives SIGNOFF OPEN: 20 checks pass, 5 do not apply, and slack, clocks,
-electrical, routing, DRC, LVS, equivalence, RTL and levels are open. (The
-first gave SIGNOFF FAIL on a pending row for IR that had been written
-before IR ever reported; IR passes.) The routing, DRC and LVS misses lie almost all in
-one patch of the merge's FIFO storage, where the detailed router stopped
-after its eight iterations; hold and clock slew miss inside the TAP, whose
-data register had followed the BIST fail bits out to the lanes; the
-equivalence and RTL checks fail only on where the ring scan chain was
-spliced. Static IR drop at the top is 1.67% on VDD and 1.71% on VSS
-(limit 1.8%); virus power is 546 mW.
+The design is not signed off. The figures below come from the runs named
+with them: the lane's from the flow of commit `81ab5cd`, the top's from the
+flow of commit `578a6b6` with the ECO stage's first form. The RTL is frozen
+at `d952f7d`.
 
-The flow has since been changed for each of these (runs top-place-8 to
-top-place-10, judged at global route, not yet routed in detail): pins on
-tracks clear of the supply grid, the ring chain spliced behind lane 7, the
-TAP's data register held in the hub (`tck` slew 318 to 20 ps at SS on
-placement estimates), the merge's storage laid out bit-sliced (the patch's
-M3 use 88 to 69%, the top's wire 12% shorter), and the repairs aiming a
-fifth below the slew limit. A timing repair script for the routed
-database (`flow/top/eco.tcl`) was written and tried on top-route-3's
-database: it read the same slack as the flow's final report and repaired
-2,251 cells, but the detailed router then routed every net again over the
-wires that were kept (767,201 violations a tenth of the way through its
-first pass), so the trial was stopped and no make target runs the script.
-`signoff/pending` lists every miss with its figure and run. The RTL is
-frozen at commit `d952f7d` (see the specification, section RTL freeze).
+- The lane (run lane-route-3, whole sign-off run lane-signoff-3) gives
+  SIGNOFF PASS: 28 checks pass and 6 do not apply.
+- The top (run top-route-4, whole sign-off run top-signoff-3, made with the
+  lanes of lane-route-1) gives no verdict: its whole run top-signoff-3 was still in its DRC check when this landed. Of the checks that reported, slack, clocks, electrical, routing, LVS and levels miss, and the rest pass, equivalence, RTL and IR among them.
+- Open at the top: hold -4.7 ps at FF on one port path; `ring_clk` slew 131 ps on two pins; 6 pins over the slew limit; 41,394 routing markers in the sign-off reading, nearly all from router patch wires lost in the ECO stage's first form (the router itself left 34, under the merge's storage); 6 LVS shorts; the top is built on the lane of lane-route-1, not the signed-off lane.
+- Open across the hierarchy (the project's own measures): skew 125.5 ps on
+  `clk` and 281.4 ps on `ring_clk` at SS against 100 ps.
+- The ECO stage after routing (`make top-eco`) extracts, repairs and routes
+  only the changed nets; it was shown on the lane (run lane-eco-1) and its
+  repair is off on the top until it has run there.
+- `signoff/pending` lists every miss with its figure and run.
+- Release 1.0 has not been made: no whole `make signoff` run from a clean
+  checkout has been made at this commit, and the top is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload`, lane-signoff-1 |
-| Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload`, lane-signoff-1 |
+| Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload` |
+| Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
-| Setup slack at SS, lane | not negative | +102.9 ps | lane-signoff-1 |
-| Hold slack at FF, lane | not negative | +2.7 ps | lane-signoff-1 |
-| Setup and hold slack, top | not negative | setup -20.7 ps SS; hold -31.8 ps TT, -79.8 ps FF (sign-off slack check, miss) | top-signoff-1 |
-| Flat timing of the hierarchy, SS and FF | not negative | setup -24.1 ps SS, +142.2 ps FF; hold +13.0 ps SS, -79.8 ps FF (func) (miss) | top-route-3 |
-| Skew within a lane | at most 80 ps | 82.5 ps at SS, 44.3 ps at FF (miss) | lane-route-1 |
-| Skew across the hierarchy | at most 100 ps | `clk` 143.2 ps SS, 90.9 ps FF; `ring_clk` 201.8 ps SS, 156.4 ps FF (miss) | top-route-3 |
-| SLVT cells | at most 35% | lane 27.7%, top 22.1%, hierarchy 26.1% (final) | top-route-3 |
-| Lane utilization | 54% at start | 54.1% placed, 55.1% final | lane-route-1 |
-| Gaps between lanes, channel | at most 12 um | 11.664 um, 11.88 um | top-place-7 (floorplan check) |
-| Static IR drop, lane | at most 0.6% | 1.054% VDD, 1.042% VSS (miss) | lane-signoff-1 |
-| Static IR drop, top | at most 1.8% | 1.673% VDD, 1.712% VSS (maps `runs/top-ir-vdd-1.png`, `runs/top-ir-vss-1.png`) | top-signoff-2 |
-| Virus power | | lane 64.8 mW; top 546 mW with each lane at its own 64.8 mW | lane-signoff-1, top-signoff-1 |
-| DRC, LVS | kit decks | lane clean; top: 12 deck rules fail on 794 of 3,969 windows and 1,087 router markers, nearly all in the merge patch; LVS 37 shorts, 0 opens (miss) | lane-signoff-1, top-signoff-1 |
+| Setup and hold slack, lane | not negative | setup +79.1 ps SS, hold +3.7 ps FF | lane-signoff-3 |
+| Setup and hold slack, top | not negative | setup met at every corner; hold -0.6 ps TT, -4.7 ps FF on one port path, `s_probe_tdata[125]` (miss) | top-signoff-3 |
+| Flat timing of the hierarchy | not negative | setup -0.7 ps SS (one endpoint), +167.2 ps FF; hold +14.1 ps SS, +0.6 ps FF (func) (miss) | top-route-4, `flat-timing` |
+| Skew within a lane | at most 80 ps | 48.8 ps at SS, 34.5 ps at FF | lane-route-3, `measure-lane` |
+| Skew across the hierarchy | at most 100 ps | `clk` 125.5 ps SS, `ring_clk` 281.4 ps SS (miss) | top-route-4, `measure-top` |
+| Clock slew | at most 60 ps | lane passes; top 131.0 ps on two `ring_clk` pins (miss) | lane-signoff-3, top-signoff-3 |
+| Signal slew | at most 320 ps | lane passes; top 6 pins over at SS, worst 348 ps (miss) | lane-signoff-3, top-signoff-3 |
+| Static IR drop, lane | at most 0.6% | 0.372% VDD, 0.369% VSS (maps `runs/lane-ir-*-2.png`, before `-1`) | lane-signoff-3 |
+| Static IR drop, top | at most 1.8% | 1.673% VDD, 1.712% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-3 |
+| Virus power | | lane 64.9 mW; top not read in top-signoff-3 (546 mW in top-signoff-2) with each lane at its own | lane-signoff-3, top-signoff-3 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 34 router violations, 41,394 markers in the sign-off reading (see above), 6 LVS shorts, DRC deck not finished | lane-signoff-3, top-signoff-3 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 19, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on the final netlists of both levels, ten chains | lane-route-1, top-route-3 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains | `scan-sim-lane`, `scan-sim-top` |
 | No control output unknown after reset | passes | passes | four-state reset simulation |
-| Lane cells at first synthesis | 24,000 planned | 14,665 (10 macros) | lane-place-1 |
-| Top cells at synthesis, lanes as blocks | 16,000 planned | 42,961 | top-place-4 |
+| Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
-The lane's cell count is well below the plan's estimate because the comparator
-array, the largest unit, is already at its planned width of four rows a cycle
-(`ROWS_PER_CYCLE` = 4); smaller values would only lower the count further and
-would halve the streaming rate. The top is over its estimate mainly through
-the eight result FIFOs in front of the merge (eight pairs each) and the merge
-itself. Neither level was padded or cut. SRAM figures rest on the kit's
-typical-only macro views and are estimates.
-
-Known weaknesses: one mutant survives in the lane (`res_done` forced high
-while the lane is empty), which no port of the top shows; the lane's two M4
-router markers and its scan-out ports without buffers are open; the IR maps in
-`runs/` are the maps before the hot-spot work. On the routed top (run
-top-route-3, sign-off runs top-signoff-1 and -2): the hub's tree is delayed
-by 15 buffers to meet the trunk, which puts the hub's `clk` registers at
-about 725 ps at SS; the `ring_clk` skew across the hierarchy is twice the
-limit; the merge's storage patch does not route clean; the TAP misses hold
-and clock slew. The flow changes that answer the patch, the TAP, the pins and
-the chain (runs top-place-8 to -10) have been judged at global route only;
-M2 over the storage and the band below it stays near 70% at global route,
-and setup after global route's repair is only +0.87 ps (top-place-10). There is no working repair
-after routing yet. The whole sign-off runs of the top
-judged DRC on a fifth of the die's 10 um windows, as the command does for
-a die of this size.
+The lane's res_done mutant is caught only by the lane's own bench
+(`tb/bje_lane_tb.sv`), which the sign-off command counts except at a
+release; the top's bench alone catches 19 of the lane's 20. SRAM figures rest
+on the kit's typical-only macro views and are estimates. The whole sign-off
+runs judge DRC on part of the die's 10 um windows, as the command does at
+this size. Known weaknesses besides the misses above: the top's last router
+markers and its LVS shorts lie under the merge's storage, and one short at
+the inner corner of the L (y 311.556 um) has no metal in the database;
+the top's ECO repair has not run on the top.
 
 ## Power sources
 
