@@ -7,7 +7,7 @@ netlist and GDS of top-route-4. The lanes in it are those of lane-route-1
 
 The run gave no verdict before the working session had to land: after
 2 h 10 min its DRC check was still running, on about 356 windows done, and
-every other check had reported. Nothing was recorded in
+every other check but levels had reported. Nothing was recorded in
 ``runs/signoff.csv``, which the command writes at the end. The figures
 below are the checks' own lines from its log.
 
@@ -49,7 +49,7 @@ row, so the verdict would have been SIGNOFF FAIL; the row is back.
      - 1.673%, 1.712%
    * - levels
      - lane OPEN
-     - the lane in ``build/lane`` is still lane-route-1's (OPEN)
+     - not reported; the lane in ``build/lane`` is lane-route-1's (OPEN)
 
 The remaining misses, from the command's own lines::
 

@@ -24,7 +24,7 @@ at `d952f7d`.
 - The lane (run lane-route-3, whole sign-off run lane-signoff-3) gives
   SIGNOFF PASS: 28 checks pass and 6 do not apply.
 - The top (run top-route-4, whole sign-off run top-signoff-3, made with the
-  lanes of lane-route-1) gives no verdict: its whole run top-signoff-3 was still in its DRC check when this landed. Of the checks that reported, slack, clocks, electrical, routing, LVS and levels miss, and the rest pass, equivalence, RTL and IR among them.
+  lanes of lane-route-1) gives no verdict: its whole run top-signoff-3 was still in its DRC check when this landed. Of the checks that reported, slack, clocks, electrical, routing and LVS miss, and the rest pass, equivalence, RTL and IR among them; DRC and levels had not reported.
 - Open at the top: hold -4.7 ps at FF on one port path; `ring_clk` slew 131 ps on two pins; 6 pins over the slew limit; 41,394 routing markers in the sign-off reading, nearly all from router patch wires lost in the ECO stage's first form (the router itself left 34, under the merge's storage); 6 LVS shorts; the top is built on the lane of lane-route-1, not the signed-off lane.
 - Open across the hierarchy (the project's own measures): skew 125.5 ps on
   `clk` and 281.4 ps on `ring_clk` at SS against 100 ps.
