@@ -36,11 +36,13 @@ LANE_PLACED_ABSTRACT_INPUTS = $(LANE_STAMPS)/place.hash
 LANE_FINAL_ODB = $(LANE_RESULTS)/6_final.odb
 
 # A stage runs again only when the content of its inputs, or the settings
-# passed to the flow, differ from its last good run.
+# passed to the flow, differ from its last good run. The sources are named
+# relative to the checkout, so a build from another checkout of the same
+# content is not laid out again.
 # $(1) stage, $(2) input files, $(3) output that must exist, $(4) commands
 define lane_stage
 	@mkdir -p $(LANE_STAMPS)
-	@hash=$$( (echo "$(LANE_VARIANT) $(LANE_DONT_USE) $(LANE_CORES) $(abspath $(LANE_RTL))"; cat $(2)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (echo "$(LANE_VARIANT) $(LANE_DONT_USE) $(LANE_CORES) $(LANE_RTL)"; cat $(2)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(LANE_STAMPS)/$(1).hash 2>/dev/null)" ]; then \
 	  echo "lane $(1): inputs unchanged"; \
 	else \

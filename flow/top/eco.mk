@@ -17,3 +17,5 @@ export ECO_SETUP_MOVES = sizeup,swap,buffer
 export ECO_SETUP_PASSES = 4
 export ECO_HOLD_MARGIN = 5
 export ECO_MAX_BUFFER_PERCENT = 1
+# slew repair reaches pins within this share (%) of their Liberty limit
+export ECO_SLEW_MARGIN = 5

@@ -19,7 +19,12 @@ if {!$::env(ECO_REPAIR)} {
 }
 set repair_setup [expr {$setup < $::env(ECO_SETUP_MARGIN)}]
 set repair_hold [expr {$hold < $::env(ECO_HOLD_MARGIN)}]
-if {!$repair_setup && !$repair_hold} {
+# slew over the Liberty limit less the margin, on the extracted wires
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set slews [sta::max_slew_violation_count]
+set repair_slew [expr {$slews > 0}]
+utl::info FLW 577 "eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews pins over their slew limit"
+if {!$repair_setup && !$repair_hold && !$repair_slew} {
   utl::info FLW 573 "eco: every endpoint within its margin, 0 cells changed, 0 nets rerouted"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -37,6 +42,9 @@ foreach inst [$block getInsts] {
 # extracted wires. Only endpoints within the margins are repaired, setup by
 # sizing and pin swaps before any buffer.
 global_route -start_incremental
+if {$repair_slew} {
+  log_cmd repair_design -slew_margin $slew_margin -verbose
+}
 if {$repair_setup} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_MOVES) \
     -max_passes $::env(ECO_SETUP_PASSES) -verbose

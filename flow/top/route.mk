@@ -12,6 +12,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware 
   -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+# longest clock wire between buffers after the tree, in um (post_cts.tcl)
+export CLOCK_MAX_WIRE_LENGTH = 80
 
 # repair margins, in ps
 export HOLD_SLACK_MARGIN = 10
