@@ -16,7 +16,7 @@ $(TOP_FLOW)/synth.sum $(TOP_FLOW)/place.sum: | lane-abstract-placed
 
 .PHONY: all bench early lane-early top-early lane-gate-cases top-check-cases lock signoff signoff-lane signoff-top own-checks
 
-all: lane-abstract top-final
+all: lane-abstract lane-gds top-final
 
 # sign-off checks that need only the sources
 lock:
@@ -54,7 +54,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-lane: lane-abstract
+signoff-lane: lane-abstract lane-gds
 	$(SIGNOFF) run signoff/bje_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bje_lane
 
 signoff-top: top-final

@@ -277,8 +277,39 @@ the design as built.
        only the changed nets and lets the router's incremental iterations
        route them.
      - Run lane-eco-1: one cell resized, five nets routed, every other net
-       kept, setup +104.0 to +118.9 ps. Repair stays off on the top until it
-       has run there.
+       kept, setup +104.0 to +118.9 ps. On the top (run top-eco-1) the
+       repair changed 19 cells and 44 nets, but the router's first
+       iteration took 25 minutes and 28 GB and left 362 violations; the
+       run was stopped there, and repair stays off on the top.
+   * - 22
+     - The lane's GDS and the top's DEF both name a via cell
+       VIA_VIA45_1_2_58_58, the lane's with a 0.12 x 0.096 um M4 pad and
+       the top's with 0.104 x 0.024 um. The merge adds the lane's shapes to
+       the top's cell of that name, so 3,149 of the top's grid stacks
+       touched a signal wire on M4 (the sign-off's shorts at y 311.556 um
+       in runs top-signoff-1 and -3, where the database has no metal).
+     - serious
+     - The top merges a copy of the lane's GDS whose via cells carry the
+       prefix ``bje_lane_``, and a check after the merge holds every cell
+       of that copy to its own shapes; the lane's own GDS, merged the same
+       way, fails that check.
+     - Run top-route-5.
+   * - 23
+     - The tree's own wire repair left single clock sinks up to 218 um from
+       their driver; a ``ring_clk`` flip-flop 147 um away read a clock slew
+       of 131 ps at TT against 60 (run top-signoff-3).
+     - moderate
+     - Clock wires are split at 80 um after the tree, before the lanes'
+       trunks are balanced.
+     - Run top-route-5.
+   * - 24
+     - The router left its last 34 violations, shorts among the merge's head
+       nets, at y 11 to 14 um, between the merge's storage (from 16.2 um)
+       and the result FIFO and port registers below it (run top-route-4).
+     - moderate
+     - The storage starts at 21.6 um and its control flip-flops above it
+       move up by the same 5.4 um.
+     - Run top-route-5.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

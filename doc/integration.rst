@@ -357,7 +357,11 @@ modes, for the lane, the top and the whole hierarchy.
    * - View
      - Contents
    * - GDS
-     - Layout of the block, lanes included
+     - Layout of the block, lanes included. The lane's via cells carry the
+       prefix ``bje_lane_``, and the top's own via cells keep the names that
+       the DEF reader gives them (``VIA_`` and the via rule), so a chip
+       layout that defines cells of those names must rename its own before
+       the merge.
    * - LEF
      - Abstract of the block with the L outline, pins and obstructions, and
        the abstract of the lane

@@ -4,7 +4,7 @@ VIEWS_TOP := $(VIEWS)/bje_top
 VIEWS_LOGS := $(VIEWS)/logs
 VIEWS_CORNERS := ss tt ff
 VIEWS_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
-VIEWS_LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
+VIEWS_LANE_GDS ?= $(LANE_GDS)
 VIEWS_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 VIEWS_TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
 

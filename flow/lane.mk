@@ -34,6 +34,8 @@ LANE_FINAL_INPUTS = $(LANE_STAMPS)/route.hash flow/lane/route.mk
 LANE_ABSTRACT_INPUTS = $(LANE_STAMPS)/final.hash
 LANE_PLACED_ABSTRACT_INPUTS = $(LANE_STAMPS)/place.hash
 LANE_FINAL_ODB = $(LANE_RESULTS)/6_final.odb
+LANE_GDS = $(LANE_RESULTS)/bje_lane.gds
+LANE_GDS_INPUTS = $(LANE_STAMPS)/final.hash flow/scripts/gds_prefix_vias.py
 
 # A stage runs again only when the content of its inputs, or the settings
 # passed to the flow, differ from its last good run. The sources are named
@@ -51,7 +53,7 @@ define lane_stage
 	fi
 endef
 
-.PHONY: lane-synth lane-gate lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-abstract-placed lane-check lane-report lane-gate-again
+.PHONY: lane-synth lane-gate lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-abstract lane-abstract-placed lane-check lane-report lane-gate-again
 
 lane-synth:
 	$(call lane_stage,synth,$(LANE_SYNTH_INPUTS),$(LANE_RESULTS)/1_synth.odb,\
@@ -94,6 +96,13 @@ lane-route: lane-cts
 lane-final: lane-route
 	$(call lane_stage,final,$(LANE_FINAL_INPUTS),$(LANE_RESULTS)/6_final.gds,\
 	  $(LANE_LATE_ORFS) do-finish && $(LANE_LATE_ORFS) do-gds)
+
+# the lane's GDS as it is handed on and merged, its via cells named apart
+# from the top's
+lane-gds: lane-final
+	$(call lane_stage,gds,$(LANE_GDS_INPUTS),$(LANE_GDS),\
+	  klayout -zz -rd in_file=$(LANE_RESULTS)/6_final.gds -rd out_file=$(LANE_GDS) -rd prefix=bje_lane_ \
+	    -r flow/scripts/gds_prefix_vias.py)
 
 # one corner a session: with several loaded, the fast view takes the slow
 # corner's clock-to-output

@@ -28,10 +28,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # the tree, routing and final stages take eight threads
 TOP_LATE_CORES := 8
-# the lane's layout as the top merges it, with its via cells renamed
-TOP_LANE_MERGE_GDS = $(TOP_FLOW)/bje_lane_merge.gds
 TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk NUM_CORES=$(TOP_LATE_CORES) $(TOP_ROUTED_LANE_LIBS) \
-	TOP_LANE_GDS=$(abspath $(TOP_LANE_MERGE_GDS))
+	TOP_LANE_GDS=$(abspath $(LANE_GDS))
 
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_LANE_LIB_SLOW) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
 TOP_PLACE_HOOKS = bumps.tcl detail_place.tcl gate.tcl global_place.tcl lanes.tcl layer_rc.tcl paths.tcl pdn.tcl \
@@ -44,11 +42,10 @@ TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
 TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_extract.tcl \
 	flow/top/layer_rc.tcl
-TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_RESULTS)/6_final.gds flow/top/route.mk flow/top/routing.mk \
-	flow/scripts/gds_prefix_vias.py flow/scripts/gds_merge_check.py \
+TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_GDS) flow/top/route.mk flow/top/routing.mk \
+	flow/scripts/gds_merge_check.py \
 	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
-
 
 .PHONY: top-synth top-gate top-place top-cts top-grt top-route top-eco top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
 
@@ -89,7 +86,7 @@ $(TOP_FLOW)/route.sum: FORCE | $(TOP_FLOW)/cts.done
 $(TOP_FLOW)/eco.sum: FORCE | $(TOP_FLOW)/route.done
 	$(call top_summary,eco,$(TOP_ECO_INPUTS))
 
-$(TOP_FLOW)/final.sum: FORCE | lane-final $(TOP_FLOW)/eco.done
+$(TOP_FLOW)/final.sum: FORCE | lane-gds $(TOP_FLOW)/eco.done
 	$(call top_summary,final,$(TOP_FINAL_INPUTS))
 
 $(TOP_FLOW)/check.sum: FORCE
@@ -136,17 +133,18 @@ $(TOP_FLOW)/eco.done: $(TOP_FLOW)/eco.sum $(TOP_FLOW)/route.done
 
 # final database, netlist, SPEF and the GDS with the lanes merged in
 $(TOP_FLOW)/final.done: $(TOP_FLOW)/final.sum $(TOP_FLOW)/eco.done
-	klayout -zz -rd in_file=$(LANE_RESULTS)/6_final.gds -rd out_file=$(TOP_LANE_MERGE_GDS) -rd prefix=bje_lane_ \
-		-r flow/scripts/gds_prefix_vias.py
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/final.mk do-finish
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/final.mk do-gds
-	klayout -zz -rd merged=$(TOP_RESULTS)/6_final.gds -rd block=$(TOP_LANE_MERGE_GDS) -r flow/scripts/gds_merge_check.py
+	klayout -zz -rd merged=$(TOP_RESULTS)/6_final.gds -rd block=$(LANE_GDS) -r flow/scripts/gds_merge_check.py
 	touch $@
 
-# The merge check must reject the lane's own layout, whose via cells share
-# their names with the top's.
+# The merge check must reject a lane layout whose via cells have the names
+# that the top's own via cells have.
 top-merge-cases: $(TOP_FLOW)/final.done
-	! klayout -zz -rd merged=$(TOP_RESULTS)/6_final.gds -rd block=$(LANE_RESULTS)/6_final.gds \
+	mkdir -p $(TOP_FLOW)/cases
+	klayout -zz -rd in_file=$(LANE_GDS) -rd out_file=$(TOP_FLOW)/cases/lane_vias_unprefixed.gds \
+		-r tests/cases/lane_vias_unprefixed.py
+	! klayout -zz -rd merged=$(TOP_RESULTS)/6_final.gds -rd block=$(TOP_FLOW)/cases/lane_vias_unprefixed.gds \
 		-r flow/scripts/gds_merge_check.py
 
 $(TOP_FLOW)/check.done: $(TOP_FLOW)/check.sum $(TOP_FLOW)/place.done

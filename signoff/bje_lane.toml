@@ -4,7 +4,7 @@ design = "designs/bje_lane.json"
 [files]
 synth = "build/lane/results/asap7/bje_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/bje_lane/base/6_final.odb"
-gds = "build/lane/results/asap7/bje_lane/base/6_final.gds"
+gds = "build/lane/results/asap7/bje_lane/base/bje_lane.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -4,8 +4,8 @@
 # via rule (VIA_VIA45_1_2_58_58), and the merge adds a block's shapes to the
 # top's cell of the same name. The lane's 0.12 x 0.096 um M4 pad then went
 # into every one of the top's grid stacks and shorted 3,149 of them to signal
-# wires (run top-signoff-3). The copy that the top merges gives the block's
-# via cells a name of their own.
+# wires (run top-signoff-3). The block's own GDS gives its via cells a name
+# of their own.
 import sys
 import klayout.db as db
 
