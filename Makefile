@@ -55,10 +55,10 @@ signoff:
 	echo "signoff: every step passed"
 
 signoff-lane: lane-abstract lane-gds
-	$(SIGNOFF) run signoff/bje_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bje_lane
+	$(SIGNOFF) run signoff/bje_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/bje_lane
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/bje_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bje_top
+	$(SIGNOFF) run signoff/bje_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/bje_top
 
 flat-timing-%: top-final
 	$(MAKE) --no-print-directory flat-timing CORNER=$(word 1,$(subst -, ,$*)) MODE=$(word 2,$(subst -, ,$*))
