@@ -59,12 +59,13 @@ top-eco: $(TOP_FLOW)/eco.done
 top-final: $(TOP_FLOW)/final.done
 
 # A summary changes only with the content of its inputs and settings, so a
-# stage reruns on an edit and not on a touch.
+# stage reruns on an edit and not on a touch. Each make writes its own
+# scratch copy, since CI runs two on the placed top at once.
 define top_summary
 	@mkdir -p $(@D)
 	@$(foreach file,$(2),test -f $(file) || { echo "$@: $(file) is missing"; exit 1; };) true
-	@{ echo '$(1)'; sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(1)'; sha256sum $(2); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(TOP_FLOW)/synth.sum: FORCE
