@@ -307,9 +307,12 @@ the design as built.
        nets, at y 11 to 14 um, between the merge's storage (from 16.2 um)
        and the result FIFO and port registers below it (run top-route-4).
      - moderate
-     - The storage starts at 21.6 um and its control flip-flops above it
-       move up by the same 5.4 um.
-     - Run top-route-5.
+     - Open. With the storage moved up to 21.6 um the violations followed
+       its lower edge, 557 of them at y 15 to 20 um (run top-route-5), so
+       the storage is back at 16.2 um. Cell use there is 0.3 to 0.4; the
+       wiring where the heads leave the storage and meet the beat's select
+       lines is to be read next.
+     - Runs top-route-4 and top-route-5.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

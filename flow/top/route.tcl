@@ -34,7 +34,7 @@ dict for {lane count} $counts {
 set ::merge_anchors {}
 set scale [$block getDbUnitsPerMicron]
 set anchor_x [expr {int(68.0 * $scale)}]
-set anchor_y [expr {int(76.14 * $scale)}]
+set anchor_y [expr {int(70.74 * $scale)}]
 set step [expr {int(1.0 * $scale)}]
 set index 0
 foreach inst [$block getInsts] {
@@ -74,18 +74,18 @@ utl::info FLW 512 "$index merge FIFO control flip-flops held in the hub"
 # With one stripe of columns a lane instead, the eight heads of every bit
 # met in the middle of the stripes: global route used 87% of M2 and 88% of
 # M3 in that 35 um patch, and the detailed router left 865 violations
-# there (run top-route-3). The storage starts 21.6 um above the south
+# there (run top-route-3). The storage starts 16.2 um above the south
 # edge, which leaves the result FIFO and port registers a band below it:
 # starting at 10.8 um, that band was the hub's busiest place at global
-# route, 79.5% of M2 (run top-place-9); starting at 16.2 um, the detailed
-# router left its last 34 violations, shorts among the merge's head nets,
-# at y 11 to 14 um just under the storage (run top-route-4).
+# route, 79.5% of M2 (run top-place-9). The router's last violations lie
+# just under the storage's lower edge wherever it is: 34 at 16.2 um (run
+# top-route-4), 557 at 21.6 um (run top-route-5).
 set pair_bits 64
 set entries 8
 set column_pitch [expr {int(1.62 * $scale)}]
 set row_pitch [expr {int(0.81 * $scale)}]
 set storage_x [expr {int(20.0 * $scale)}]
-set storage_y [expr {int(21.6 * $scale)}]
+set storage_y [expr {int(16.2 * $scale)}]
 set storage_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
