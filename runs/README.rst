@@ -232,3 +232,35 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 41,394 routing markers (patch wires lost); 6 LVS shorts; DRC not finished
      - 150,654 with the lanes
+   * - top-eco-1
+     - ECO stage with repair on top-route-4's routed database, stopped after the router's first iteration
+     - +32.0 before repair (extracted)
+     - 0
+     - -3.6 before repair; 6 hold buffers placed
+     - not run
+     - 362 after the first incremental iteration (34 before)
+     - 150,654 with the lanes
+   * - lane-signoff-4
+     - whole sign-off on lane-route-3 with the GDS it hands on (via cells renamed), recorded, SIGNOFF PASS
+     - +79.1
+     - 0
+     - +3.7 (FF)
+     - 0
+     - deck clean on 41 of 203 windows
+     - 9,423 cells and macros
+   * - top-route-5
+     - GDS (the top rebuilt on lane-route-3; clock wires split; storage at 21.6 um)
+     - +23.61 (extracted, flow's final report)
+     - 0
+     - -20.45 (extracted, FF)
+     - 0
+     - 557 router violations left after 8 iterations
+     - 150,621 with the lanes
+   * - top-signoff-4
+     - sign-off on top-route-5 without drc and the RTL benches, PARTIAL
+     - met
+     - 0
+     - -24.1 (FF), 12 endpoints
+     - 0
+     - 37 LVS shorts; routing and levels in the record; DRC not run
+     - 150,621 with the lanes
