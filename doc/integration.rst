@@ -295,9 +295,9 @@ Measured figures
 ----------------
 
 The figures below come from the routed databases of runs lane-route-3
-(the lane) and top-route-4 (the top, built on the lane of lane-route-1),
-the sign-off run lane-signoff-3 and the checks that reported in
-top-signoff-3, and the project's own measures. Figures that involve the SRAMs rest on the kit's
+(the lane) and top-route-5 (the top, built on that lane), the sign-off
+runs lane-signoff-4 and top-signoff-4 (the latter without DRC), and the
+project's own measures. Figures that involve the SRAMs rest on the kit's
 typical-only macro views and are estimates.
 
 .. list-table::
@@ -316,21 +316,21 @@ typical-only macro views and are estimates.
      - 34.5 ps
      - lane-route-3
    * - Skew across the block (``clk``), pin to every register
-     - 125.5 ps (645.9 to 771.4 ps)
-     - 86.8 ps
-     - top-route-4
+     - 120.3 ps (630.8 to 751.0 ps)
+     - 76.8 ps
+     - top-route-5
    * - Skew across the block (``ring_clk``)
-     - 281.4 ps (609.8 to 891.2 ps)
-     - 220.8 ps
-     - top-route-4
+     - 215.7 ps (632.1 to 847.8 ps)
+     - 161.9 ps
+     - top-route-5
    * - Worst setup, whole hierarchy flat (``func``)
-     - -0.7 ps, ``m_result_tready`` to ``u_merge``
-     - +167.2 ps
-     - top-route-4
+     - -13.3 ps, ``m_result_tready`` to ``u_merge``
+     - +137.8 ps
+     - top-route-5
    * - Worst hold, whole hierarchy flat (``func``)
-     - +14.1 ps
-     - +0.6 ps
-     - top-route-4
+     - +14.7 ps
+     - -27.7 ps, ring return from lane 7
+     - top-route-5
 
 The skew across the block misses its 100 ps, so the chip must not rely on
 it when it balances its own registers against the block's ports. The
@@ -338,8 +338,8 @@ block's Liberty view gives the insertion delay to each port register.
 
 Virus power is 64.9 mW a lane (lane-signoff-3) and about 546 mW for the
 block with each lane at its own figure (top-signoff-2). Static drop at that
-power is 0.372% on VDD and 0.369% on VSS inside a lane and 1.673% and
-1.712% from the bumps to the lanes' pins, 2.1% in all, or 2.6% at 1.25
+power is 0.372% on VDD and 0.369% on VSS inside a lane and 1.67% and
+1.71% from the bumps (top-signoff-4) to the lanes' pins, 2.1% in all, or 2.6% at 1.25
 times the virus power against the 3% of this budget.
 
 Deliverables

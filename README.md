@@ -9,7 +9,7 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-route-4](runs/top-route-4.png)
+![bje_top routed with its eight lanes, run top-route-5](runs/top-route-5.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
@@ -17,23 +17,32 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 ## Status
 
 The design is not signed off. The figures below come from the runs named
-with them: the lane's from the flow of commit `81ab5cd`, the top's from the
-flow of commit `578a6b6` with the ECO stage's first form. The RTL is frozen
-at `d952f7d`.
+with them: the lane's from the flow of commit `81ab5cd` (run lane-route-3),
+the top's from the flow of commit `feac44a` with the final stage of
+`d79fb61` (run top-route-5). The RTL is frozen at `d952f7d`.
 
-- The lane (run lane-route-3, whole sign-off run lane-signoff-3) gives
-  SIGNOFF PASS: 28 checks pass and 6 do not apply.
-- The top (run top-route-4, whole sign-off run top-signoff-3, made with the
-  lanes of lane-route-1) gives no verdict: its whole run top-signoff-3 was still in its DRC check when this landed. Of the checks that reported, slack, clocks, electrical, routing and LVS miss, and the rest pass, equivalence, RTL and IR among them; DRC and levels had not reported.
-- Open at the top: hold -4.7 ps at FF on one port path; `ring_clk` slew 131 ps on two pins; 6 pins over the slew limit; 41,394 routing markers in the sign-off reading, nearly all from router patch wires lost in the ECO stage's first form (the router itself left 34, under the merge's storage); 6 LVS shorts; the top is built on the lane of lane-route-1, not the signed-off lane.
-- Open across the hierarchy (the project's own measures): skew 125.5 ps on
-  `clk` and 281.4 ps on `ring_clk` at SS against 100 ps.
+- The lane gives SIGNOFF PASS (whole runs lane-signoff-3 and
+  lane-signoff-4, the latter on the GDS it hands on): 28 checks pass and 6
+  do not apply.
+- The top is built on that lane (top-route-5). Its sign-off run
+  top-signoff-4 left out DRC and the RTL benches for time, so its verdict
+  is partial. Clocks, electrical, equivalence, RTL match, gate simulation,
+  IR and power pass. Open: hold -24.1 ps at FF on 12 endpoints, nine of
+  them where the ring returns from lane 7; 557 router violations and 37 LVS
+  shorts, all in one band just under the merge's storage; DRC not judged.
+- Open across the hierarchy (the project's own measures): skew 120.3 ps on
+  `clk` and 215.7 ps on `ring_clk` at SS against 100 ps; flat setup
+  -13.3 ps at SS on `m_result_tready` and flat hold -27.7 ps at FF.
 - The ECO stage after routing (`make top-eco`) extracts, repairs and routes
-  only the changed nets; it was shown on the lane (run lane-eco-1) and its
-  repair is off on the top until it has run there.
+  only the changed nets. On the top (run top-eco-1) its repair fixed the
+  misses it saw, but the detailed router's first incremental iteration took
+  25 minutes and 28 GB and left 362 violations, so repair stays off on the
+  top.
 - `signoff/pending` lists every miss with its figure and run.
 - Release 1.0 has not been made: no whole `make signoff` run from a clean
-  checkout has been made at this commit, and the top is not signed off.
+  checkout has been made, and the top is not signed off. Such a run takes
+  about seven hours on this machine (lane 1 h, top 3.5 h with 2.5 h of
+  detailed routing, top sign-off over 2 h), more than one working session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,19 +50,19 @@ at `d952f7d`.
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Setup and hold slack, lane | not negative | setup +79.1 ps SS, hold +3.7 ps FF | lane-signoff-3 |
-| Setup and hold slack, top | not negative | setup met at every corner; hold -0.6 ps TT, -4.7 ps FF on one port path, `s_probe_tdata[125]` (miss) | top-signoff-3 |
-| Flat timing of the hierarchy | not negative | setup -0.7 ps SS (one endpoint), +167.2 ps FF; hold +14.1 ps SS, +0.6 ps FF (func) (miss) | top-route-4, `flat-timing` |
+| Setup and hold slack, top | not negative | setup met at every corner; hold -24.1 ps FF on 12 endpoints, ring return from lane 7 and three port paths (miss) | top-signoff-4 |
+| Flat timing of the hierarchy | not negative | setup -13.3 ps SS (`m_result_tready`), +137.8 ps FF; hold +14.7 ps SS, -27.7 ps FF (func and shift) (miss) | top-route-5, `flat-timing` |
 | Skew within a lane | at most 80 ps | 48.8 ps at SS, 34.5 ps at FF | lane-route-3, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 125.5 ps SS, `ring_clk` 281.4 ps SS (miss) | top-route-4, `measure-top` |
-| Clock slew | at most 60 ps | lane passes; top 131.0 ps on two `ring_clk` pins (miss) | lane-signoff-3, top-signoff-3 |
-| Signal slew | at most 320 ps | lane passes; top 6 pins over at SS, worst 348 ps (miss) | lane-signoff-3, top-signoff-3 |
+| Skew across the hierarchy | at most 100 ps | `clk` 120.3 ps SS (76.8 FF), `ring_clk` 215.7 ps SS (161.9 FF) (miss) | top-route-5, `measure-top` |
+| Clock slew | at most 60 ps | both levels pass | lane-signoff-4, top-signoff-4 |
+| Signal slew | at most 320 ps | both levels pass | lane-signoff-4, top-signoff-4 |
 | Static IR drop, lane | at most 0.6% | 0.372% VDD, 0.369% VSS (maps `runs/lane-ir-*-2.png`, before `-1`) | lane-signoff-3 |
-| Static IR drop, top | at most 1.8% | 1.673% VDD, 1.712% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-3 |
-| Virus power | | lane 64.9 mW; top not read in top-signoff-3 (546 mW in top-signoff-2) with each lane at its own | lane-signoff-3, top-signoff-3 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 34 router violations, 41,394 markers in the sign-off reading (see above), 6 LVS shorts, DRC deck not finished | lane-signoff-3, top-signoff-3 |
+| Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-4, top-signoff-3 |
+| Virus power | | lane 64.9 mW; top passes its check with each lane at its own 64.87 mW (546 mW in top-signoff-2) | lane-signoff-4, top-signoff-4 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 557 router violations and 37 LVS shorts, all under the merge's storage, DRC deck not run | lane-signoff-4, top-route-5, top-signoff-4 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains | `scan-sim-lane`, `scan-sim-top` |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (top-route-4; top-route-5 see its record) | `scan-sim-lane`, `scan-sim-top` |
 | No control output unknown after reset | passes | passes | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
@@ -62,10 +71,10 @@ The lane's res_done mutant is caught only by the lane's own bench
 release; the top's bench alone catches 19 of the lane's 20. SRAM figures rest
 on the kit's typical-only macro views and are estimates. The whole sign-off
 runs judge DRC on part of the die's 10 um windows, as the command does at
-this size. Known weaknesses besides the misses above: the top's last router
-markers and its LVS shorts lie under the merge's storage, and one short at
-the inner corner of the L (y 311.556 um) has no metal in the database;
-the top's ECO repair has not run on the top.
+this size. Known weaknesses besides the misses above: the top's router violations
+and LVS shorts follow the lower edge of the merge's storage wherever it is
+placed (34 at 16.2 um, 557 at 21.6 um), and the top's hold repair before
+routing leaves too little margin on the ring return from lane 7.
 
 ## Power sources
 
