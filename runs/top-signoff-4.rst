@@ -84,9 +84,12 @@ The project's own measures on the same database:
    * - SLVT share, hierarchy
      - 26.2%
      - 26.3%
-   * - Scan shift, all 10 chains
+   * - Scan shift, all 10 chains (``scan-sim-top``)
      - passes
-     - see below
+     - passes
+   * - No control output unknown after reset (``reset-sim``)
+     - passes
+     - passes
 
 ``make views`` wrote the hand-off views from these final databases; its
 timing of the hand-off netlist (``build/views/timing_summary.txt``) gives

@@ -62,8 +62,8 @@ the top's from the flow of commit `feac44a` with the final stage of
 | Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 557 router violations and 37 LVS shorts, all under the merge's storage, DRC deck not run | lane-signoff-4, top-route-5, top-signoff-4 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (top-route-4; top-route-5 see its record) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes | four-state reset simulation |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-5) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (top-route-5) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
