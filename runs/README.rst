@@ -257,10 +257,10 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 557 router violations left after 8 iterations
      - 150,621 with the lanes
    * - top-signoff-4
-     - sign-off on top-route-5 without drc and the RTL benches, PARTIAL
+     - sign-off on top-route-5 without drc and the RTL benches, SIGNOFF FAIL on goals (bench figures not measured in this selection); levels passes
      - met
      - 0
      - -24.1 (FF), 12 endpoints
      - 0
-     - 37 LVS shorts; routing and levels in the record; DRC not run
+     - 557 routing markers and 37 LVS shorts under the merge's storage; DRC not run
      - 150,621 with the lanes

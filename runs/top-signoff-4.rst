@@ -6,8 +6,17 @@ database, netlist and GDS of top-route-5, with the lane of lane-route-3
 (``bje_lane.gds``, signed off in lane-signoff-4). Left out for time: drc
 (over 2 h 10 min on this die in top-signoff-3), and bench, coverage and
 mutants, whose RTL and benches have not changed since the RTL freeze and
-pass in CI. The verdict is therefore PARTIAL, and nothing was recorded in
-``runs/signoff.csv``.
+pass in CI. Nothing was recorded in ``runs/signoff.csv``. The run ended::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR goals        1 of 3 items passed, 0 s
+   SIGNOFF FAIL bje_top (not signed off): 21 passed; failed: goals; open: routing, lvs, slack; not applicable: frozen, antenna, rebuilt, faults; not run: bench, coverage, mutants, drc, record
+
+The FAIL comes from the goals check, which reads the workload figures
+that only the bench check measures, and the bench was left out of this
+run (``this run measured no figure bench_probes_per_kcycle``). It is a
+consequence of the selection, not a finding on the design; a whole run
+measures those figures.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +38,11 @@ pass in CI. The verdict is therefore PARTIAL, and nothing was recorded in
      - 37 shorts, all among ``u_merge`` nets; the GDS holds every wire
    * - routing
      - 41,394 markers (patch wires lost)
-     - see below
+     - 557 markers, the router's own, all at x 30 to 130 um and y below
+       24 um, among ``u_merge`` nets (4,639 s)
    * - levels
      - not reported (lane of lane-route-1)
-     - see below
+     - passes: the lane's whole run lane-signoff-4 on the same GDS
    * - ir, VDD and VSS
      - 1.673%, 1.712%
      - 1.67%, 1.71%

@@ -25,9 +25,10 @@ the top's from the flow of commit `feac44a` with the final stage of
   lane-signoff-4, the latter on the GDS it hands on): 28 checks pass and 6
   do not apply.
 - The top is built on that lane (top-route-5). Its sign-off run
-  top-signoff-4 left out DRC and the RTL benches for time, so its verdict
-  is partial. Clocks, electrical, equivalence, RTL match, gate simulation,
-  IR and power pass. Open: hold -24.1 ps at FF on 12 endpoints, nine of
+  top-signoff-4 left out DRC and the RTL benches for time; its verdict,
+  SIGNOFF FAIL, comes from the goals check, which needs the bench's
+  figures. Levels, clocks, electrical, equivalence, RTL match, gate
+  simulation, IR and power pass. Open: hold -24.1 ps at FF on 12 endpoints, nine of
   them where the ring returns from lane 7; 557 router violations and 37 LVS
   shorts, all in one band just under the merge's storage; DRC not judged.
 - Open across the hierarchy (the project's own measures): skew 120.3 ps on
