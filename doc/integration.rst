@@ -45,6 +45,17 @@ the supply grid: on M4 at least 0.072 um from a rail's centre line, where
 the first M5 stripes land their vias, and on M5 at least 0.072 um from a
 supply stripe.
 
+The south edge runs from west to east: ``tck``, ``trst_n``, ``tms``,
+``tdi``, ``tdo``, ``scan_en``, ``scan_in[0..9]``, ``scan_out[0..9]``, then
+the result stream. Its data pins are ordered by bit within a pair and then
+by pair, ``m_result_tdata[b]``, ``[64+b]``, ``[128+b]``, ``[192+b]`` for
+b = 0 to 63, because bit b of every pair is read from one column of the
+merge's storage, which stands over its four pins. ``m_result_tvalid``,
+``m_result_tready`` and ``m_result_tlast`` sit between bits 31 and 32, and
+``m_result_tkeep[0..31]`` follow the last data pin. The chip's wiring to the
+result port therefore has to regroup the beat by pair if it needs pair
+order.
+
 Clocks
 ------
 

@@ -274,6 +274,50 @@ dict for {lane names} $astray {
 }
 puts "route registers: $route_count"
 
+# The merge's storage column of bit b stands over the result pins of bit b
+# in the four pairs of the beat (flow/top/pins.tcl, flow/top/route.tcl).
+set pair_bits 64
+set beat_pairs 4
+set column_x {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_merge/g_lane\\?\[\d+\\?\]\.u_fifo/storage\\?\[(\d+)\\?\]} [$inst getName] -> bit]
+      && [[$inst getMaster] isSequential]} {
+    set box [$inst getBBox]
+    dict lappend column_x [expr {$bit % $pair_bits}] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set astray {}
+set worst 0
+for {set bit 0} {$bit < $pair_bits} {incr bit} {
+  set sum 0
+  for {set pair 0} {$pair < $beat_pairs} {incr pair} {
+    set bterm [$block findBTerm "m_result_tdata\[[expr {$pair * $pair_bits + $bit}]\]"]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      fail "m_result_tdata\[[expr {$pair * $pair_bits + $bit}]\] has no pin"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2}]
+  }
+  if {![dict exists $column_x $bit]} {
+    fail "the merge storage has no flip-flop for bit $bit"
+    continue
+  }
+  set pins [expr {$sum / $beat_pairs}]
+  foreach x [dict get $column_x $bit] {
+    set distance [expr {abs($x - $pins)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > [ord::microns_to_dbu 2.0]} {
+      lappend astray $bit
+      break
+    }
+  }
+}
+if {[llength $astray]} {
+  fail "[llength $astray] merge storage columns lie more than 2 um beside their result pins, bit [lindex $astray 0] among them"
+}
+puts "merge storage: [dict size $column_x] columns, worst [um $worst] um from their result pins"
+
 # scan chains
 proc scan_sinks {net depth} {
   set sinks {}
@@ -380,4 +424,4 @@ if {[llength $failures]} {
   puts "top floorplan check: [llength $failures] failures"
   exit 1
 }
-puts "top floorplan check: outline, quarter, lanes, channels, pins, layers, utilization, route registers and chains clean"
+puts "top floorplan check: outline, quarter, lanes, channels, pins, layers, utilization, route registers, merge storage and chains clean"

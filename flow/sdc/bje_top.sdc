@@ -20,6 +20,19 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 create_clock -name tck -period $test_period [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The flow repairs hold on estimated wires, and extraction then took up to
+# 34 ps from the ring's return from lane 7 into the hub, whose capture clock
+# runs 200 ps behind the lane's pin, and up to 14 ps from the stream inputs
+# (runs top-route-5, top-signoff-4). The flow's own mode therefore repairs
+# the ring clock's hold against a wider uncertainty (the ring clock has
+# 5 ns for setup) and the inputs' hold against an earlier arrival.
+# Sign-off's modes keep 8 ps and the budgets below.
+if {$top_mode eq "flow"} {
+  set_clock_uncertainty -hold 40 [get_clocks ring_clk]
+  set input_min -15
+} else {
+  set input_min 0
+}
 
 # derates
 set_timing_derate -early 0.95
@@ -62,21 +75,21 @@ set test_budget 8000
 # probe stream
 set probe_inputs [get_ports {s_probe_tvalid s_probe_tdata[*] s_probe_tlast}]
 set_input_delay {*}$core -max $probe_budget $probe_inputs
-set_input_delay {*}$core -min 0 $probe_inputs
+set_input_delay {*}$core -min $input_min $probe_inputs
 set_output_delay {*}$core -max $probe_budget [get_ports s_probe_tready]
 set_output_delay {*}$core -min 0 [get_ports s_probe_tready]
 
 # build stream
 set build_inputs [get_ports {s_build_tvalid s_build_tdata[*] s_build_tlast}]
 set_input_delay {*}$core -max $build_budget $build_inputs
-set_input_delay {*}$core -min 0 $build_inputs
+set_input_delay {*}$core -min $input_min $build_inputs
 set_output_delay {*}$core -max $build_budget [get_ports s_build_tready]
 set_output_delay {*}$core -min 0 [get_ports s_build_tready]
 
 # result stream
 set result_outputs [get_ports {m_result_tvalid m_result_tdata[*] m_result_tkeep[*] m_result_tlast}]
 set_input_delay {*}$core -max $result_budget [get_ports m_result_tready]
-set_input_delay {*}$core -min 0 [get_ports m_result_tready]
+set_input_delay {*}$core -min $input_min [get_ports m_result_tready]
 set_output_delay {*}$core -max $result_budget $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
@@ -84,13 +97,13 @@ set_output_delay {*}$core -min 0 $result_outputs
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max $ring_budget $ring_inputs
-set_input_delay {*}$ring -min 0 $ring_inputs
+set_input_delay {*}$ring -min $input_min $ring_inputs
 set_output_delay {*}$ring -max $ring_budget $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # tap, where tdo leaves on the falling edge of tck and is sampled on the rising one
 set_input_delay {*}$test -max $test_budget [get_ports {tms tdi}]
-set_input_delay {*}$test -min 0 [get_ports {tms tdi}]
+set_input_delay {*}$test -min $input_min [get_ports {tms tdi}]
 set_output_delay {*}$test -max $test_budget [get_ports tdo]
 set_output_delay {*}$test -min 0 [get_ports tdo]
 
@@ -98,15 +111,15 @@ set_output_delay {*}$test -min 0 [get_ports tdo]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core -max $scan_core $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$core -min $input_min $core_scan_inputs
 set_output_delay {*}$core -max $scan_core $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max $scan_ring [get_ports {scan_in[9]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[9]}]
+set_input_delay {*}$ring -min $input_min [get_ports {scan_in[9]}]
 set_output_delay {*}$ring -max $scan_ring [get_ports {scan_out[9]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[9]}]
 set_input_delay {*}$core -max $scan_core [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min $input_min [get_ports scan_en]
 if {$top_mode eq "flow"} {
   # scan_en changes only between shift and capture at the 100 MHz test
   # clock, so in the flow its fanout, into either clock domain, is bounded

@@ -10,8 +10,30 @@ set hub_east [dict get $layout hub_east]
 # north, the ring last because it runs on to lane 0. Tap, scan and results
 # sit on the hub's south edge from west to east. The pins are placed one by
 # one, because place_pins fails on a polygon die.
+#
+# The result beat is four pairs of 64 bits, and bit b of every pair is read
+# from the merge storage's column b. Its pins are therefore ordered by bit
+# and then by pair, m_result_tdata[b], [64+b], [128+b], [192+b], so that each
+# storage column lies over its own four pins (route.tcl). In pair order, bit
+# b's four outputs left its column for four places up to 118 um apart, and
+# the merge's beat logic piled up where those wires crossed: two patches
+# 5 um wide under the storage held all 557 of the detailed router's
+# violations (run top-route-5). The stream's valid, ready and last sit in
+# the middle of the data, so that the ready reaches every output register
+# from the middle of the row.
+set beat_pairs 4
+set pair_bits 64
+set result_pins {}
+for {set bit 0} {$bit < $pair_bits} {incr bit} {
+  if {$bit == $pair_bits / 2} {
+    lappend result_pins m_result_tvalid m_result_tready m_result_tlast
+  }
+  for {set pair 0} {$pair < $beat_pairs} {incr pair} {
+    lappend result_pins [format {m_result_tdata\[%d\]} [expr {$pair * $pair_bits + $bit}]]
+  }
+}
 set west_groups {s_build_* clk rst_n s_probe_* ring_*}
-set south_groups {tck trst_n tms tdi tdo scan_en scan_in* scan_out* m_result_*}
+set south_groups [concat {tck trst_n tms tdi tdo scan_en scan_in* scan_out*} $result_pins {m_result_*}]
 
 set names {}
 foreach bterm [$block getBTerms] {

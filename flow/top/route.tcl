@@ -77,16 +77,23 @@ utl::info FLW 512 "$index merge FIFO control flip-flops held in the hub"
 # there (run top-route-3). The storage starts 16.2 um above the south
 # edge, which leaves the result FIFO and port registers a band below it:
 # starting at 10.8 um, that band was the hub's busiest place at global
-# route, 79.5% of M2 (run top-place-9). The router's last violations lie
-# just under the storage's lower edge wherever it is: 34 at 16.2 um (run
+# route, 79.5% of M2 (run top-place-9).
+#
+# Column b stands over the four result pins of bit b, which pins.tcl puts
+# side by side, so that the beat's select for bit b, its skid and output
+# registers and its pins lie in one vertical slice. With columns at an even
+# 1.62 um pitch from x 20 um and the pins in pair order, bit b's outputs
+# crossed the slices of up to 73 other bits, and the router's violations
+# lay in two 5 um patches where the crossing wires and the beat logic met,
+# just under the storage's lower edge wherever it was: 34 at 16.2 um (run
 # top-route-4), 557 at 21.6 um (run top-route-5).
 set pair_bits 64
+set beat_pairs 4
 set entries 8
-set column_pitch [expr {int(1.62 * $scale)}]
 set row_pitch [expr {int(0.81 * $scale)}]
-set storage_x [expr {int(20.0 * $scale)}]
 set storage_y [expr {int(16.2 * $scale)}]
-set storage_count 0
+
+set storage {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^u_merge/g_lane\\?\[(\d+)\\?\]\.u_fifo/storage\\?\[(\d+)\\?\]} $name -> lane bit]} {
@@ -95,11 +102,60 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
     continue
   }
+  lappend storage [list $inst $lane $bit]
+}
+if {[llength $storage] != 8 * $entries * $pair_bits} {
+  utl::error FLW 517 "found [llength $storage] merge FIFO storage flip-flops, expected [expr {8 * $entries * $pair_bits}]"
+}
+
+# the placement grid of the row that the storage starts in
+set site_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $storage_y && [$box yMax] > $storage_y} {
+    set site_row $row
+    break
+  }
+}
+if {$site_row eq ""} {
+  utl::error FLW 518 "no row at the merge storage's lower edge"
+}
+set site_width [[$site_row getSite] getWidth]
+set site_origin [lindex [$site_row getOrigin] 0]
+set flop_width 0
+foreach item $storage {
+  set flop_width [expr {max($flop_width, [[[lindex $item 0] getMaster] getWidth])}]
+}
+
+# each column's left edge, centred on its four pins and on the site grid
+set columns {}
+for {set bit 0} {$bit < $pair_bits} {incr bit} {
+  set sum 0
+  for {set pair 0} {$pair < $beat_pairs} {incr pair} {
+    set port "m_result_tdata\[[expr {$pair * $pair_bits + $bit}]\]"
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      utl::error FLW 519 "merge storage: port $port has no pin"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2}]
+  }
+  set left [expr {$sum / $beat_pairs - $flop_width / 2}]
+  set left [expr {$site_origin + round(double($left - $site_origin) / $site_width) * $site_width}]
+  if {$bit > 0 && $left - [lindex $columns end] < $flop_width} {
+    utl::error FLW 520 "merge storage: columns [expr {$bit - 1}] and $bit overlap"
+  }
+  lappend columns $left
+}
+
+set storage_count 0
+foreach item $storage {
+  lassign $item inst lane bit
   set column [expr {$bit % $pair_bits}]
   set row [expr {$lane * $entries + $bit / $pair_bits}]
-  $inst setLocation [expr {$storage_x + $column * $column_pitch}] [expr {$storage_y + $row * $row_pitch}]
+  $inst setLocation [lindex $columns $column] [expr {$storage_y + $row * $row_pitch}]
   $inst setPlacementStatus FIRM
-  lappend ::merge_anchors $name
+  lappend ::merge_anchors [$inst getName]
   incr storage_count
 }
 utl::info FLW 513 "$storage_count merge FIFO storage flip-flops held in the hub"
@@ -112,8 +168,8 @@ utl::info FLW 513 "$storage_count merge FIFO storage flip-flops held in the hub"
 # there to four fifths of its density. It is taken out again after global
 # placement (global_place.tcl), since only the global placer reads it.
 set ::merge_blockage [odb::dbBlockage_create $block \
-  [expr {$storage_x - int(2.0 * $scale)}] [expr {$storage_y - int(2.0 * $scale)}] \
-  [expr {$storage_x + $pair_bits * $column_pitch + int(2.0 * $scale)}] \
+  [expr {[lindex $columns 0] - int(2.0 * $scale)}] [expr {$storage_y - int(2.0 * $scale)}] \
+  [expr {[lindex $columns end] + $flop_width + int(2.0 * $scale)}] \
   [expr {$storage_y + 8 * $entries * $row_pitch + int(2.0 * $scale)}]]
 $::merge_blockage setMaxDensity 80
 set box [$::merge_blockage getBBox]
@@ -127,6 +183,7 @@ utl::info FLW 514 "partial blockage at 80% over the merge storage, [ord::dbu_to_
 # controller during global placement, shifting in a snake, and the fail
 # flip-flops of the core clock carry the bits in from the lanes.
 set ::tap_anchors {}
+set column_pitch [expr {int(1.62 * $scale)}]
 set tap_x [expr {int(106.0 * $scale)}]
 set tap_y [expr {int(110.16 * $scale)}]
 set tap_columns 8
