@@ -313,6 +313,34 @@ the design as built.
        wiring where the heads leave the storage and meet the beat's select
        lines is to be read next.
      - Runs top-route-4 and top-route-5.
+   * - 25
+     - Hold repaired before routing on estimated wires lost up to 34 ps to
+       extraction on the ring's return from lane 7 into the hub, where the
+       capturing clock runs 200 ps behind the lane's pin, and up to 14 ps
+       on the stream inputs (runs top-route-5, top-signoff-4: -24.1 ps at
+       FF on 12 endpoints).
+     - moderate
+     - The flow's own SDC mode repairs ``ring_clk`` hold against 40 ps of
+       uncertainty instead of 8 (the ring has 5 ns for setup) and the
+       inputs' hold against an arrival 15 ps before the clock. Sign-off's
+       modes keep 8 ps and a minimum input delay of 0.
+     - Run top-route-6.
+   * - 26
+     - The top's DRC (run top-drc-5, on top-route-5) fails M4.W.3 with
+       47,989 markers, every one inside an SRAM footprint of a lane. They
+       are the M4 landing pads (0.12 x 0.096 um) of the lane's grid vias
+       onto the SRAMs' M4 supply pins. The kit's SRAM cells are empty in
+       the lane's GDS, so at the top the pads stand alone; the lane's own
+       sign-off treats the SRAMs as black boxes with their LEF pins as
+       metal and finds no such marker.
+     - minor (tool)
+     - Pending as a 'tool:' row. ``make drc-nested-macros`` stands in: it
+       fails on any M4.W.3 marker of the top's DRC that lies outside the
+       lanes' SRAM footprints, and it fails on a marker placed in the hub
+       (``tests/cases/drc_marker_outside_sram.txt``). With a real SRAM's
+       layout the pads join its M4 pins; that layout is not on this
+       machine.
+     - Run top-drc-5.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

@@ -108,3 +108,22 @@ measure-cases:
 	CASE_ODB=$(MEASURE_TOP_ODB) CASE_OUTPUT=$(MEASURE_CASES)/top_slow_lane_input CASE_PIN=u_lane_7/cmd_valid \
 	  CASE_BUFFERS=60 $(MEASURE_OPENROAD) tests/cases/measure_delay_chain.tcl
 	$(call measure_case,flat-timing,MEASURE_TOP_NETLIST=$(MEASURE_CASES)/top_slow_lane_input.v CORNER=slow MODE=func,flat_timing_func_slow,setup_into_lanes_wns_func_slow_ps)
+
+# The top's DRC on the lanes' SRAMs. The lane's sign-off judges its SRAMs
+# as black boxes with their LEF pins as metal; the top's reads the lane's
+# GDS, where the kit's SRAM cells are empty, so the lane's grid vias onto
+# the SRAMs' M4 supply pins stand alone there. Every marker of these rules
+# must lie inside an SRAM footprint of a lane (scripts/drc_nested_macros.py).
+DRC_NESTED_RULES := M4.W.3
+DRC_NESTED_ARGS = $(MEASURE_TOP_RESULTS)/6_final.def $(MEASURE_LANE_RESULTS)/6_final.def \
+	$(FLOW_HOME)/platforms/asap7/lef $(DRC_NESTED_RULES)
+
+.PHONY: drc-nested-macros drc-nested-macros-cases
+drc-nested-macros:
+	python3 scripts/drc_nested_macros.py build/signoff/bje_top/drc/violations.txt $(DRC_NESTED_ARGS)
+
+# a marker of the rule in the hub, beside one over lane 4's bank, must fail
+# the check itself (status 1), not on a missing input (status 2)
+drc-nested-macros-cases:
+	python3 scripts/drc_nested_macros.py tests/cases/drc_marker_outside_sram.txt $(DRC_NESTED_ARGS); \
+	test $$? -eq 1

@@ -264,3 +264,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 557 routing markers and 37 LVS shorts under the merge's storage; DRC not run
      - 150,621 with the lanes
+   * - top-drc-5
+     - the kit deck on top-route-5 (794 of 3,969 windows)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 4 rules fail: 37 markers of 3 rules in the merge's patch; M4.W.3, 47,989 markers, all on the lanes' grid vias over their empty SRAM cells
+     - 150,621 with the lanes
