@@ -307,12 +307,18 @@ the design as built.
        nets, at y 11 to 14 um, between the merge's storage (from 16.2 um)
        and the result FIFO and port registers below it (run top-route-4).
      - moderate
-     - Open. With the storage moved up to 21.6 um the violations followed
-       its lower edge, 557 of them at y 15 to 20 um (run top-route-5), so
-       the storage is back at 16.2 um. Cell use there is 0.3 to 0.4; the
-       wiring where the heads leave the storage and meet the beat's select
-       lines is to be read next.
-     - Runs top-route-4 and top-route-5.
+     - Open after three attempts. With the storage moved up to 21.6 um the
+       violations followed its lower edge, 557 of them in two 5 um patches
+       where each bit's four outputs crossed to result pins in pair order
+       (run top-route-5). With the pins ordered by bit and each storage
+       column over its own four pins the crossing is gone, but the router
+       left 1,569 violations in two patches at x 30 to 40 and 100 to
+       120 um (run top-route-6), where the buffer trees of the beat's 32
+       one-hot select lines, each read by all 64 bit slices, gather their
+       first buffers with the gates they feed. A taller band does not thin
+       them (run top-place-11). Next: the select lines' buffers spread
+       along the row.
+     - Runs top-route-4, top-route-5, top-route-6, top-place-11.
    * - 25
      - Hold repaired before routing on estimated wires lost up to 34 ps to
        extraction on the ring's return from lane 7 into the hub, where the

@@ -306,10 +306,11 @@ Measured figures
 ----------------
 
 The figures below come from the routed databases of runs lane-route-3
-(the lane) and top-route-5 (the top, built on that lane), the sign-off
-runs lane-signoff-4 and top-signoff-4 (the latter without DRC), and the
-project's own measures. Figures that involve the SRAMs rest on the kit's
-typical-only macro views and are estimates.
+(the lane) and top-route-6 (the top, built on that lane), the sign-off
+runs lane-signoff-4 and top-signoff-5 (the latter without routing, DRC and
+the benches), and the project's own measures. The top's routing is not
+clean in either top run (review row 24). Figures that involve the SRAMs
+rest on the kit's typical-only macro views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -327,21 +328,25 @@ typical-only macro views and are estimates.
      - 34.5 ps
      - lane-route-3
    * - Skew across the block (``clk``), pin to every register
-     - 120.3 ps (630.8 to 751.0 ps)
-     - 76.8 ps
-     - top-route-5
+     - 119.7 ps
+     - 73.0 ps
+     - top-route-6
    * - Skew across the block (``ring_clk``)
-     - 215.7 ps (632.1 to 847.8 ps)
-     - 161.9 ps
-     - top-route-5
+     - 222.9 ps
+     - 160.7 ps
+     - top-route-6
+   * - Worst setup and hold of the block, lanes as Liberty views
+     - setup +0.6 ps, ``m_result_tready`` to ``u_merge``
+     - hold +3.9 ps
+     - top-signoff-5
    * - Worst setup, whole hierarchy flat (``func``)
-     - -13.3 ps, ``m_result_tready`` to ``u_merge``
-     - +137.8 ps
-     - top-route-5
+     - -33.8 ps, ``m_result_tready`` to ``u_merge``
+     - +89.6 ps
+     - top-route-6
    * - Worst hold, whole hierarchy flat (``func``)
-     - +14.7 ps
-     - -27.7 ps, ring return from lane 7
-     - top-route-5
+     - +18.6 ps
+     - +0.6 ps
+     - top-route-6
 
 The skew across the block misses its 100 ps, so the chip must not rely on
 it when it balances its own registers against the block's ports. The
@@ -372,7 +377,10 @@ modes, for the lane, the top and the whole hierarchy.
        prefix ``bje_lane_``, and the top's own via cells keep the names that
        the DEF reader gives them (``VIA_`` and the via rule), so a chip
        layout that defines cells of those names must rename its own before
-       the merge.
+       the merge. The kit's SRAM cells inside each lane are empty, so the
+       lane's grid vias onto the SRAMs' M4 supply pins end on bare
+       0.12 x 0.096 um M4 pads; the chip's DRC reads them as M4.W.3
+       markers until the real SRAM layouts are merged (review row 26).
    * - LEF
      - Abstract of the block with the L outline, pins and obstructions, and
        the abstract of the lane

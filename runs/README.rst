@@ -272,3 +272,19 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 4 rules fail: 37 markers of 3 rules in the merge's patch; M4.W.3, 47,989 markers, all on the lanes' grid vias over their empty SRAM cells
      - 150,621 with the lanes
+   * - top-place-11
+     - detailed placement (storage at 21.6 um with the result pins by bit)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run; densest 5 um bin 1,032 pins against 927 in top-route-6
+     - not read
+   * - top-route-6
+     - GDS (result pins by bit, storage columns over their pins, wider hold margins in the flow's SDC)
+     - +1.10 (extracted, flow's ECO report)
+     - 0
+     - -27.06 (extracted, against the flow's wider margins)
+     - 0
+     - 1,569 router violations left after 8 iterations, in two patches under the merge's storage
+     - 150,834 with the lanes

@@ -1,0 +1,38 @@
+top-signoff-5: sign-off of top-route-6 without routing, DRC and the benches
+==========================================================================
+
+``signoff run signoff/bje_top.toml -j 12 --only`` with every check except
+``routing``, ``drc``, ``bench``, ``coverage``, ``mutants`` and ``goals``,
+on the database, netlist and GDS of top-route-6 and the lane of
+lane-route-3. Routing was left out because its checker took 77 minutes on
+top-route-5 and the router's own report already counts 1,569 violations;
+DRC because it took 92 minutes on top-route-5 (run top-drc-5); the benches
+because the RTL is unchanged since their last whole run and CI runs them.
+The selection makes the run no sign-off (SIGNOFF PARTIAL), and it was not
+recorded with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, equiv, crossings, placement, parasitics, corners, rtl, gatesim, power, grid, macros, exceptions, constrained, clocks, sdc
+     - pass
+   * - slack
+     - every timing item passes: setup +0.569 ps at SS (``m_result_tready``
+       to ``u_merge/m_result_tdata[48]``), hold +3.9 ps at FF
+       (``u_mbist_control``); the one failing item is the pending row
+       ``bje_top:slack``, under which nothing fails any more, so the row
+       is removed
+   * - electrical
+     - signal slew: 0.3323 ns at SS on ``place14545/A`` (a strip buffer at
+       (219.2, 12.4) um), 0.3223 ns at FF on six ``u_merge`` pins at x 117 um
+       behind the ready's enable tree, limit 0.32 ns
+   * - lvs
+     - 30 shorts in the patch under the merge's storage, one of them
+       joining VDD and VSS with two signal nets; 0 opens of 50,083 nets;
+       wells, devices and ports pass
+   * - power
+     - 546.4 mW on the workload at TT
+   * - antenna, frozen, rebuilt, faults
+     - not applicable

@@ -9,7 +9,7 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-route-5](runs/top-route-5.png)
+![bje_top routed with its eight lanes, run top-route-6](runs/top-route-6.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
@@ -18,22 +18,29 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 The design is not signed off. The figures below come from the runs named
 with them: the lane's from the flow of commit `81ab5cd` (run lane-route-3),
-the top's from the flow of commit `feac44a` with the final stage of
-`d79fb61` (run top-route-5). The RTL is frozen at `d952f7d`.
+the top's from the flow of commit `4cd3b40` (run top-route-6). The RTL is
+frozen at `d952f7d`.
 
 - The lane gives SIGNOFF PASS (whole runs lane-signoff-3 and
   lane-signoff-4, the latter on the GDS it hands on): 28 checks pass and 6
   do not apply.
-- The top is built on that lane (top-route-5). Its sign-off run
-  top-signoff-4 left out DRC and the RTL benches for time; its verdict,
-  SIGNOFF FAIL, comes from the goals check, which needs the bench's
-  figures. Levels, clocks, electrical, equivalence, RTL match, gate
-  simulation, IR and power pass. Open: hold -24.1 ps at FF on 12 endpoints, nine of
-  them where the ring returns from lane 7; 557 router violations and 37 LVS
-  shorts, all in one band just under the merge's storage; DRC not judged.
-- Open across the hierarchy (the project's own measures): skew 120.3 ps on
-  `clk` and 215.7 ps on `ring_clk` at SS against 100 ps; flat setup
-  -13.3 ps at SS on `m_result_tready` and flat hold -27.7 ps at FF.
+- The top is built on that lane (top-route-6). Its sign-off run
+  top-signoff-5 left out routing, DRC and the RTL benches for time. Slack
+  passes at every corner in both modes (setup +0.6 ps at SS on
+  `m_result_tready`, hold +3.9 ps at FF); the ring return's hold misses of
+  top-route-5 are gone with the flow's wider hold margins. Open: signal
+  slew on seven pins (worst 0.332 ns against 0.32); 1,569 router
+  violations in two patches under the merge's storage, where the buffer
+  trees of the beat's select lines gather; the LVS shorts that go with
+  them.
+- DRC was judged on top-route-5 (run top-drc-5): 37 markers in that
+  patch, and 47,989 M4.W.3 markers, every one on the lanes' grid vias over
+  their SRAMs, whose kit cells are empty in the lane's GDS. The lane's own
+  sign-off judges its SRAMs as black boxes and finds none; that rule is
+  pending as a `tool:` row, with `make drc-nested-macros` standing in.
+- Open across the hierarchy (the project's own measures): flat setup
+  -33.8 ps at SS on `m_result_tready` (flat hold now passes); skew across
+  the hierarchy over 100 ps (figures with `measure-top`).
 - The ECO stage after routing (`make top-eco`) extracts, repairs and routes
   only the changed nets. On the top (run top-eco-1) its repair fixed the
   misses it saw, but the detailed router's first incremental iteration took
@@ -42,7 +49,7 @@ the top's from the flow of commit `feac44a` with the final stage of
 - `signoff/pending` lists every miss with its figure and run.
 - Release 1.0 has not been made: no whole `make signoff` run from a clean
   checkout has been made, and the top is not signed off. Such a run takes
-  about seven hours on this machine (lane 1 h, top 3.5 h with 2.5 h of
+  about seven hours on this machine (lane 1 h, top 3.5 h with 2.75 h of
   detailed routing, top sign-off over 2 h), more than one working session.
 
 | Target | Specification | Measured | Run |
@@ -51,20 +58,20 @@ the top's from the flow of commit `feac44a` with the final stage of
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Setup and hold slack, lane | not negative | setup +79.1 ps SS, hold +3.7 ps FF | lane-signoff-3 |
-| Setup and hold slack, top | not negative | setup met at every corner; hold -24.1 ps FF on 12 endpoints, ring return from lane 7 and three port paths (miss) | top-signoff-4 |
-| Flat timing of the hierarchy | not negative | setup -13.3 ps SS (`m_result_tready`), +137.8 ps FF; hold +14.7 ps SS, -27.7 ps FF (func and shift) (miss) | top-route-5, `flat-timing` |
+| Setup and hold slack, top | not negative | setup +0.6 ps SS (`m_result_tready`), hold +3.9 ps FF, every corner in both modes | top-signoff-5 |
+| Flat timing of the hierarchy | not negative | setup -33.8 ps SS (`m_result_tready`, TNS -1.79 ns), +89.6 ps FF; hold +18.6 ps SS, +0.6 ps FF (func and shift) (miss) | top-route-6, `flat-timing` |
 | Skew within a lane | at most 80 ps | 48.8 ps at SS, 34.5 ps at FF | lane-route-3, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 120.3 ps SS (76.8 FF), `ring_clk` 215.7 ps SS (161.9 FF) (miss) | top-route-5, `measure-top` |
-| Clock slew | at most 60 ps | both levels pass | lane-signoff-4, top-signoff-4 |
-| Signal slew | at most 320 ps | both levels pass | lane-signoff-4, top-signoff-4 |
+| Skew across the hierarchy | at most 100 ps | `clk` 119.7 ps SS (73.0 FF), `ring_clk` 222.9 ps SS (160.7 FF) (miss) | top-route-6, `measure-top` |
+| Clock slew | at most 60 ps | both levels pass | lane-signoff-4, top-signoff-5 |
+| Signal slew | at most 320 ps | lane passes; top 332 ps at SS on one strip buffer, 322 ps at FF on six merge pins in the router's patch (miss) | lane-signoff-4, top-signoff-5 |
 | Static IR drop, lane | at most 0.6% | 0.372% VDD, 0.369% VSS (maps `runs/lane-ir-*-2.png`, before `-1`) | lane-signoff-3 |
 | Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-4, top-signoff-3 |
 | Virus power | | lane 64.9 mW; top passes its check with each lane at its own 64.87 mW (546 mW in top-signoff-2) | lane-signoff-4, top-signoff-4 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 557 router violations and 37 LVS shorts, all under the merge's storage, DRC deck not run | lane-signoff-4, top-route-5, top-signoff-4 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 1,569 router violations and 30 LVS shorts, all under the merge's storage (miss); top deck on top-route-5: 37 markers there and 47,989 M4.W.3 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-4, top-route-6, top-signoff-5, top-drc-5 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
 | Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-5) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (top-route-5) | four-state reset simulation |
+| No control output unknown after reset | passes | passes (top-route-6) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -72,10 +79,13 @@ The lane's res_done mutant is caught only by the lane's own bench
 release; the top's bench alone catches 19 of the lane's 20. SRAM figures rest
 on the kit's typical-only macro views and are estimates. The whole sign-off
 runs judge DRC on part of the die's 10 um windows, as the command does at
-this size. Known weaknesses besides the misses above: the top's router violations
-and LVS shorts follow the lower edge of the merge's storage wherever it is
-placed (34 at 16.2 um, 557 at 21.6 um), and the top's hold repair before
-routing leaves too little margin on the ring return from lane 7.
+this size. Known weaknesses besides the misses above: the top's router
+violations and LVS shorts lie where the buffer trees of the merge's 32 beat
+select lines, each read by all 64 bit slices, gather with the gates they
+feed (top-route-6); three different floorplans of that band have each left
+the router with violations there (34, 557 and 1,569 in top-route-4, -5 and
+-6). The top's DRC judges the lanes' SRAM footprints, where the lane's own
+sign-off sees black boxes (review row 26).
 
 ## Power sources
 
