@@ -355,7 +355,7 @@ block's Liberty view gives the insertion delay to each port register.
 Virus power is 64.9 mW a lane (lane-signoff-3) and about 546 mW for the
 block with each lane at its own figure (top-signoff-2). Static drop at that
 power is 0.372% on VDD and 0.369% on VSS inside a lane and 1.67% and
-1.71% from the bumps (top-signoff-4) to the lanes' pins, 2.1% in all, or 2.6% at 1.25
+1.71% from the bumps (top-signoff-5) to the lanes' pins, 2.1% in all, or 2.6% at 1.25
 times the virus power against the 3% of this budget.
 
 Deliverables

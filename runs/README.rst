@@ -288,3 +288,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 1,569 router violations left after 8 iterations, in two patches under the merge's storage
      - 150,834 with the lanes
+   * - top-signoff-5
+     - sign-off on top-route-6 without routing, drc and the benches; slack, clocks, IR, equiv, rtl, gatesim pass
+     - +0.6
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 30 LVS shorts under the merge's storage; routing and DRC not run
+     - 150,834 with the lanes

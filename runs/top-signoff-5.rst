@@ -8,16 +8,25 @@ lane-route-3. Routing was left out because its checker took 77 minutes on
 top-route-5 and the router's own report already counts 1,569 violations;
 DRC because it took 92 minutes on top-route-5 (run top-drc-5); the benches
 because the RTL is unchanged since their last whole run and CI runs them.
-The selection makes the run no sign-off (SIGNOFF PARTIAL), and it was not
-recorded with ``--record``.
+The selection makes the run no sign-off, and it was not recorded with
+``--record``. It took 1,582 s, most of it IR::
+
+   SIGNOFF FAIL bje_top (not signed off): 20 passed; failed: slack, electrical; open: lvs; not applicable: frozen, antenna, rebuilt, faults; not run: bench, coverage, mutants, routing, drc, goals, record
+
+``slack`` failed only on its pending row, which no longer covered a miss,
+and ``electrical`` on slew misses that had no row yet; both rows are now
+as the table says.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, design, size, structure, equiv, crossings, placement, parasitics, corners, rtl, gatesim, power, grid, macros, exceptions, constrained, clocks, sdc
+   * - lock, design, size, structure, equiv, crossings, placement, parasitics, corners, rtl, gatesim, power, grid, macros, exceptions, constrained, clocks, sdc, levels
      - pass
+   * - ir
+     - 1.6747% on VDD and 1.7134% on VSS against 1.8%, at ``u_lane_1``
+       (105.4, 465.6) um
    * - slack
      - every timing item passes: setup +0.569 ps at SS (``m_result_tready``
        to ``u_merge/m_result_tdata[48]``), hold +3.9 ps at FF

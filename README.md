@@ -65,12 +65,12 @@ frozen at `d952f7d`.
 | Clock slew | at most 60 ps | both levels pass | lane-signoff-4, top-signoff-5 |
 | Signal slew | at most 320 ps | lane passes; top 332 ps at SS on one strip buffer, 322 ps at FF on six merge pins in the router's patch (miss) | lane-signoff-4, top-signoff-5 |
 | Static IR drop, lane | at most 0.6% | 0.372% VDD, 0.369% VSS (maps `runs/lane-ir-*-2.png`, before `-1`) | lane-signoff-3 |
-| Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-4, top-signoff-3 |
-| Virus power | | lane 64.9 mW; top passes its check with each lane at its own 64.87 mW (546 mW in top-signoff-2) | lane-signoff-4, top-signoff-4 |
+| Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-5, top-signoff-3 |
+| Virus power | | lane 64.9 mW; top 546.4 mW on the workload at TT with each lane at its own 64.87 mW | lane-signoff-4, top-signoff-5 |
 | Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 1,569 router violations and 30 LVS shorts, all under the merge's storage (miss); top deck on top-route-5: 37 markers there and 47,989 M4.W.3 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-4, top-route-6, top-signoff-5, top-drc-5 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-5) | `scan-sim-lane`, `scan-sim-top` |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-6) | `scan-sim-lane`, `scan-sim-top` |
 | No control output unknown after reset | passes | passes (top-route-6) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
