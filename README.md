@@ -118,9 +118,12 @@ The project's own scripts run from `make signoff` or one by one:
 `reset-sim` (four-state Icarus simulation of the top with its lanes),
 `measure-lane`, `measure-top` (skew, SLVT share, utilization, channels) and
 `flat-timing CORNER=slow|fast MODE=func|shift` (the whole hierarchy in sta,
-each lane's SPEF by instance). `scan-sim-cases`, `reset-sim-cases` and
-`measure-cases` run them on damaged inputs from `tests/cases/`, which must
-fail.
+each lane's SPEF by instance) and `drc-nested-macros` (the top's M4.W.3
+markers of the sign-off's DRC must all lie over the lanes' SRAMs, where
+the lane's own sign-off judges black boxes; it stands in for that rule's
+pending `tool:` row). `scan-sim-cases`, `reset-sim-cases`,
+`measure-cases` and `drc-nested-macros-cases` run them on damaged inputs
+from `tests/cases/`, which must fail.
 
 `make views` writes the hand-off views of both levels from their final
 databases into `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF,
