@@ -45,3 +45,17 @@ as the table says.
      - 546.4 mW on the workload at TT
    * - antenna, frozen, rebuilt, faults
      - not applicable
+
+Hand-off views
+--------------
+
+``make views`` on the same databases wrote the views of both levels, and
+its flat timing of the hand-off netlist (``build/views/timing_summary.txt``,
+``bje_top_func.sdc``) gives setup +0.7 ps at SS and +135.0 ps at FF, hold
++18.6 ps at SS and -0.4 ps at FF. The hold miss lies inside ``u_lane_2``,
+from ``u_probe_path/g_fifo[0].u_fifo/write_pointer[5]`` to its SRAM's
+``waddr_in[5]``. The lane alone has +3.7 ps of hold at FF
+(lane-signoff-4), so 4.1 ps are lost when the lane is clocked from the
+top's trunk instead of its own SDC's driver; the lane needs that much more
+hold margin. The flat measure of ``flat-timing``, whose port budgets count
+from the whole hierarchy's mean clock arrival, reads +0.6 ps there.
