@@ -85,7 +85,10 @@ select lines, each read by all 64 bit slices, gather with the gates they
 feed (top-route-6); three different floorplans of that band have each left
 the router with violations there (34, 557 and 1,569 in top-route-4, -5 and
 -6). The top's DRC judges the lanes' SRAM footprints, where the lane's own
-sign-off sees black boxes (review row 26).
+sign-off sees black boxes (review row 26). The hand-off views' flat
+timing reads hold -0.4 ps at FF inside lane 2, where the lane alone has
++3.7 ps (top-signoff-5): the lane keeps too little hold margin for its
+place in the top.
 
 ## Power sources
 
