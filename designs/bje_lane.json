@@ -55,6 +55,7 @@
       "rtl/bje_dispatch.sv",
       "rtl/bje_mbist_control.sv",
       "rtl/bje_merge.sv",
+      "rtl/bje_merge_beat.sv",
       "rtl/bje_merge_fifo.sv",
       "rtl/bje_merge_select.sv",
       "rtl/bje_reset_sync.sv",

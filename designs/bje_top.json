@@ -15,6 +15,7 @@
     "rtl/bje_mbist.sv",
     "rtl/bje_mbist_control.sv",
     "rtl/bje_merge.sv",
+    "rtl/bje_merge_beat.sv",
     "rtl/bje_merge_fifo.sv",
     "rtl/bje_merge_select.sv",
     "rtl/bje_probe_path.sv",

@@ -26,6 +26,9 @@ module bje_merge
   output logic [31:0] pair_count
 );
 
+  // bits of the beat that share one decode of the choice
+  localparam int BEAT_GROUP_BITS = 16;
+
   logic [LANES-1:0] ready;
   logic [LANES-1:0][PAIR_BITS-1:0] head;
   logic [LANES-1:0] take;
@@ -99,14 +102,36 @@ module bje_merge
 
   assign pop = room ? take : '0;
 
-  // beat, pairs packed from pair 0 upwards
+  // beat, pairs packed from pair 0 upwards, in groups of adjacent bits that
+  // each decode the choice themselves: one decode for all 64 bits drove 32
+  // select lines across the whole row of bit slices (run top-route-6)
+  for (genvar g = 0; g < PAIR_BITS / BEAT_GROUP_BITS; g++) begin : g_beat
+    logic [LANES-1:0][BEAT_GROUP_BITS-1:0] group_head;
+    logic [BEAT_PAIRS-1:0][BEAT_GROUP_BITS-1:0] group_beat;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_head
+      assign group_head[i] = head[i][g * BEAT_GROUP_BITS +: BEAT_GROUP_BITS];
+    end
+
+    bje_merge_beat #(
+      .GROUP_BITS(BEAT_GROUP_BITS)
+    ) u_beat (
+      .take(take),
+      .slot(slot),
+      .head(group_head),
+      .beat(group_beat)
+    );
+
+    for (genvar k = 0; k < BEAT_PAIRS; k++) begin : g_pair
+      assign beat_data[k][g * BEAT_GROUP_BITS +: BEAT_GROUP_BITS] = group_beat[k];
+    end
+  end
+
   always_comb begin
-    beat_data = '0;
     beat_keep = '0;
     for (int k = 0; k < BEAT_PAIRS; k++) begin
       for (int i = 0; i < LANES; i++) begin
         if (take[i] && slot[i] == 2'(k)) begin
-          beat_data[k] = beat_data[k] | head[i];
           beat_keep[k] = 1'b1;
         end
       end
