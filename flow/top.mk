@@ -181,7 +181,8 @@ top-case-%: $(TOP_FLOW)/place.done
 		openroad -exit -no_init -no_splash tests/cases/top_$*.tcl
 
 # the gate and the floorplan check must reject the damaged inputs
-top-check-cases: $(TOP_FLOW)/place.done top-case-floorplan_damaged top-case-storage_astray
+top-check-cases: $(TOP_FLOW)/place.done top-case-floorplan_damaged top-case-storage_astray top-case-band_astray
 	! $(MAKE) --no-print-directory top-gate-again TOP_GATE_SDC=tests/cases/top_unmatched_port.sdc
 	! $(MAKE) --no-print-directory top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/floorplan_damaged.odb
 	! $(MAKE) --no-print-directory top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/storage_astray.odb
+	! $(MAKE) --no-print-directory top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/band_astray.odb

@@ -278,16 +278,29 @@ puts "route registers: $route_count"
 # in the four pairs of the beat (flow/top/pins.tcl, flow/top/route.tcl).
 set pair_bits 64
 set beat_pairs 4
+# The beat's skid and output flip-flops of bit b stand under that column,
+# between the storage and the pins (flow/top/route.tcl).
 set column_x {}
+set band_x {}
+set band_high {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_merge/g_lane\\?\[\d+\\?\]\.u_fifo/storage\\?\[(\d+)\\?\]} [$inst getName] -> bit]
-      && [[$inst getMaster] isSequential]} {
-    set box [$inst getBBox]
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[regexp {^u_merge/g_lane\\?\[\d+\\?\]\.u_fifo/storage\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
     dict lappend column_x [expr {$bit % $pair_bits}] [expr {([$box xMin] + [$box xMax]) / 2}]
+  } elseif {[regexp {^u_merge/(skid_data|m_result_tdata)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} {
+    dict lappend band_x [expr {$bit % $pair_bits}] [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMax] > [ord::microns_to_dbu 16.2]} {
+      lappend band_high [$inst getName]
+    }
   }
 }
 set astray {}
 set worst 0
+set band_astray {}
+set band_worst 0
 for {set bit 0} {$bit < $pair_bits} {incr bit} {
   set sum 0
   for {set pair 0} {$pair < $beat_pairs} {incr pair} {
@@ -312,11 +325,30 @@ for {set bit 0} {$bit < $pair_bits} {incr bit} {
       break
     }
   }
+  if {![dict exists $band_x $bit] || [llength [dict get $band_x $bit]] != 2 * $beat_pairs} {
+    fail "the merge has not [expr {2 * $beat_pairs}] skid and output flip-flops for bit $bit"
+    continue
+  }
+  foreach x [dict get $band_x $bit] {
+    set distance [expr {abs($x - $pins)}]
+    set band_worst [expr {max($band_worst, $distance)}]
+    if {$distance > [ord::microns_to_dbu 3.0]} {
+      lappend band_astray $bit
+      break
+    }
+  }
 }
 if {[llength $astray]} {
   fail "[llength $astray] merge storage columns lie more than 2 um beside their result pins, bit [lindex $astray 0] among them"
 }
+if {[llength $band_astray]} {
+  fail "the skid and output flip-flops of [llength $band_astray] bits lie more than 3 um beside their result pins, bit [lindex $band_astray 0] among them"
+}
+if {[llength $band_high]} {
+  fail "[llength $band_high] skid and output flip-flops reach above the storage's lower edge at 16.2 um, [lindex $band_high 0] among them"
+}
 puts "merge storage: [dict size $column_x] columns, worst [um $worst] um from their result pins"
+puts "merge skid and output flip-flops: [dict size $band_x] bits, worst [um $band_worst] um from their result pins"
 
 # scan chains
 proc scan_sinks {net depth} {

@@ -160,6 +160,137 @@ foreach item $storage {
 }
 utl::info FLW 513 "$storage_count merge FIFO storage flip-flops held in the hub"
 
+# The beat's skid and output registers stand under their storage column, in
+# the band between the storage and the result pins: skid registers of pairs
+# 0 to 3 in the upper four of eight rows from 6.48 um down to 2.70 um,
+# output registers below them, a row apart. Left free, the placer drew them and the beat's logic in from
+# both ends of the row towards its 32 select lines: the band's logic stood
+# between x 25 and 120 um under storage and pins from 14 to 134 um, and the
+# detailed router left 1,049 violations at x 100 to 120 um and 379 at 30 to
+# 40 um, where the wires from the row's ends met that crowd (run
+# top-route-6). Held under their columns, each bit's slice runs straight
+# down from its storage to its pins, and the select lines' loads spread over
+# the whole row.
+set band_top [expr {int(6.48 * $scale)}]
+set band_pitch [expr {int(0.54 * $scale)}]
+set band_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_merge/(skid_data|m_result_tdata)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} {
+    continue
+  }
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set slot [expr {$bit / $pair_bits + ($kind eq "skid_data" ? 0 : $beat_pairs)}]
+  $inst setLocation [lindex $columns [expr {$bit % $pair_bits}]] [expr {$band_top - $slot * $band_pitch}]
+  $inst setPlacementStatus FIRM
+  lappend ::merge_anchors [$inst getName]
+  incr band_count
+}
+if {$band_count != 2 * $beat_pairs * $pair_bits} {
+  utl::error FLW 578 "found $band_count skid and output flip-flops of the merge, expected [expr {2 * $beat_pairs * $pair_bits}]"
+}
+utl::info FLW 579 "$band_count skid and output flip-flops held under their storage columns"
+
+# The beat's own gates stand in their bit's column too, above the skid
+# registers. A gate belongs to bit b when, within five levels of logic, it
+# reaches the skid and output flip-flops of bit b alone; the select lines'
+# buffers and decoders reach many bits and stay free. With only the
+# flip-flops held, the placer still drew these gates in from both ends of
+# the row: each select line is one net over all 64 slices, and its outer
+# pins are the ones pulled inwards, so the gates stood at x 30 to 115 um
+# under columns from 14 to 134 um (run top-place-12). Each column's gates
+# are packed row by row from 7.29 um upwards, the gates nearest the
+# flip-flops lowest, a site apart, over half of the column's width. Over
+# seven tenths of it, from 9.72 um with the registers above 9.45 um, every
+# 5 um bin of the band held 930 to 1,025 instance pins once placed, more
+# than the densest bin of top-route-6 (927; run top-place-14).
+set reach {}
+set level {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_merge/(skid_data|m_result_tdata)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} {
+    continue
+  }
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set column [expr {$bit % $pair_bits}]
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  for {set depth 1} {$depth <= 5 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set gate [$iterm getInst]
+        set name [$gate getName]
+        if {[[$gate getMaster] isSequential] || ![regexp {^u_merge/([^/]+|g_beat\\?\[\d+\\?\]\.u_beat/[^/]+)$} $name]} {
+          continue
+        }
+        if {![dict exists $reach $name]} {
+          dict set reach $name {}
+          dict set level $name $depth
+        }
+        if {$column ni [dict get $reach $name]} {
+          dict lappend reach $name $column
+        }
+        dict set level $name [expr {min([dict get $level $name], $depth)}]
+        foreach input [$gate getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set front [lsort -unique $next]
+  }
+}
+set column_gates {}
+dict for {name reached} $reach {
+  if {[llength $reached] == 1} {
+    dict lappend column_gates [lindex $reached 0] [list [dict get $level $name] $name]
+  }
+}
+set gate_y [expr {int(7.29 * $scale)}]
+set gate_top [expr {int(15.93 * $scale)}]
+set row_height [expr {int(0.27 * $scale)}]
+set gate_fill 0.5
+set gate_count 0
+set gate_free 0
+for {set column 0} {$column < $pair_bits} {incr column} {
+  if {![dict exists $column_gates $column]} {
+    continue
+  }
+  set left [lindex $columns $column]
+  set width [expr {$column + 1 < $pair_bits ? [lindex $columns [expr {$column + 1}]] - $left : $left - [lindex $columns [expr {$column - 1}]]}]
+  set x $left
+  set y $gate_y
+  foreach item [lsort -integer -index 0 [dict get $column_gates $column]] {
+    set gate [$block findInst [lindex $item 1]]
+    set gate_width [[$gate getMaster] getWidth]
+    if {$x > $left && $x + $gate_width > $left + $gate_fill * $width} {
+      set x $left
+      incr y $row_height
+    }
+    if {$y > $gate_top} {
+      incr gate_free
+      continue
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    lappend ::merge_anchors [$gate getName]
+    incr gate_count
+    set x [expr {$x + $gate_width + $site_width}]
+  }
+}
+utl::info FLW 580 "$gate_count beat gates held in their bit's column, $gate_free left free for want of room"
+
 # The merge's read select gathers the eight lanes' heads where their
 # storage stripes meet, and at the placer's density of 0.60 the bins there
 # stood at 60 to 71% once the tree and the hold buffers were in; the
