@@ -296,3 +296,19 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 30 LVS shorts under the merge's storage; routing and DRC not run
      - 150,834 with the lanes
+   * - lane-route-4
+     - GDS (hold margin 16 ps)
+     - +71.4 (lane-signoff-5)
+     - 0
+     - +7.6 (FF)
+     - 0 at global route
+     - 0 router markers
+     - 9,480 cells and macros
+   * - lane-signoff-5
+     - whole sign-off on lane-route-4, recorded, SIGNOFF PASS
+     - +71.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - deck clean on 41 of 203 windows
+     - 9,480 cells and macros

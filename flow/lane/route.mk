@@ -15,8 +15,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # repair margins, in ps
-# Hold inside a lane reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a lane reads a few ps worse in flat timing than alone: with a
+# margin of 10 the routed lane kept +3.7 ps at FF alone (run lane-signoff-4)
+# and -0.4 ps inside the top's flat timing of the hand-off views (run
+# top-signoff-5), a FIFO write address into its SRAM. Routing and extraction
+# took about 6 ps of the margin, and the top takes 4 more.
+export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 0
 
 # the SRAMs' own leaf buffers
