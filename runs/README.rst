@@ -312,3 +312,27 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - deck clean on 41 of 203 windows
      - 9,480 cells and macros
+   * - top-place-12
+     - clock tree, stopped (skid and output registers held under their columns)
+     - -32.3 after detailed placement
+     - not read
+     - not judged
+     - not routed
+     - not run; densest 5 um bin 1,055 pins (927 in top-route-6), band logic still at x 25 to 120 um
+     - not read
+   * - top-place-13
+     - clock tree, stopped (the beat's gates held in their columns too)
+     - -77.5 after detailed placement
+     - not read
+     - not judged
+     - not routed
+     - not run; densest 5 um bin 991 pins, in the middle where the select lines' trees start
+     - not read
+   * - top-place-14
+     - detailed route, stopped halfway through the first iteration (beat decoded for each group of 16 bits)
+     - +0.19 after the tree (flow)
+     - 0
+     - -57.2 at global route (flow's SDC, ring input)
+     - 0
+     - 7,410 violations halfway through the first iteration (9,147 in top-route-6)
+     - not read
