@@ -307,18 +307,27 @@ the design as built.
        nets, at y 11 to 14 um, between the merge's storage (from 16.2 um)
        and the result FIFO and port registers below it (run top-route-4).
      - moderate
-     - Open after three attempts. With the storage moved up to 21.6 um the
-       violations followed its lower edge, 557 of them in two 5 um patches
-       where each bit's four outputs crossed to result pins in pair order
-       (run top-route-5). With the pins ordered by bit and each storage
-       column over its own four pins the crossing is gone, but the router
-       left 1,569 violations in two patches at x 30 to 40 and 100 to
-       120 um (run top-route-6), where the buffer trees of the beat's 32
-       one-hot select lines, each read by all 64 bit slices, gather their
-       first buffers with the gates they feed. A taller band does not thin
-       them (run top-place-11). Next: the select lines' buffers spread
-       along the row.
-     - Runs top-route-4, top-route-5, top-route-6, top-place-11.
+     - With the storage moved up to 21.6 um the violations followed its
+       lower edge, 557 of them in two 5 um patches where each bit's four
+       outputs crossed to result pins in pair order (run top-route-5). With
+       the pins ordered by bit and each storage column over its own four
+       pins the crossing is gone, but the router left 1,569 violations in
+       two patches at x 30 to 40 and 100 to 120 um (run top-route-6): the
+       band's logic stood between x 25 and 120 um under storage and pins
+       from 14 to 134 um, drawn in from both ends of the row by the beat's
+       32 one-hot select lines, each one net over all 64 bit slices. A
+       taller band does not thin them (run top-place-11), nor does holding
+       the skid and output registers under their columns (run
+       top-place-12); holding the beat's gates there too leaves one decode
+       in the middle whose trees reach both ends (run top-place-13, 991
+       pins in one 5 um bin, setup -77.5 ps). Fixed by the RTL and the
+       placement together: the merge decodes the choice once for each group
+       of 16 bits (``bje_merge_beat``), and each bit's registers and the
+       gates that serve it alone are held in its column during global
+       placement, the gates over half the column's width. The detailed
+       router then finished with no violation in four iterations (run
+       top-route-7).
+     - Runs top-route-4 to top-route-7, top-place-11 to top-place-14.
    * - 25
      - Hold repaired before routing on estimated wires lost up to 34 ps to
        extraction on the ring's return from lane 7 into the hub, where the

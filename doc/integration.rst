@@ -306,11 +306,12 @@ Measured figures
 ----------------
 
 The figures below come from the routed databases of runs lane-route-3
-(the lane) and top-route-6 (the top, built on that lane), the sign-off
-runs lane-signoff-4 and top-signoff-5 (the latter without routing, DRC and
-the benches), and the project's own measures. The top's routing is not
-clean in either top run (review row 24). Figures that involve the SRAMs
-rest on the kit's typical-only macro views and are estimates.
+(the lane) and top-route-7 (the top, built on that lane), the sign-off
+runs lane-signoff-4 and top-signoff-6 (the latter without DRC), and the
+project's own measures. The top routes clean in top-route-7 (review row
+24); its DRC had not finished at the time of writing (run top-drc-7).
+Figures that involve the SRAMs rest on the kit's typical-only macro views
+and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -328,35 +329,35 @@ rest on the kit's typical-only macro views and are estimates.
      - 34.5 ps
      - lane-route-3
    * - Skew across the block (``clk``), pin to every register
-     - 119.7 ps
-     - 73.0 ps
-     - top-route-6
+     - 116.0 ps
+     - 69.7 ps
+     - top-route-7
    * - Skew across the block (``ring_clk``)
-     - 222.9 ps
-     - 160.7 ps
-     - top-route-6
+     - 247.5 ps
+     - 186.1 ps
+     - top-route-7
    * - Worst setup and hold of the block, lanes as Liberty views
-     - setup +0.6 ps, ``m_result_tready`` to ``u_merge``
-     - hold +3.9 ps
-     - top-signoff-5
+     - setup -11.4 ps, ``u_merge`` select into ``skid_data``
+     - hold +4.1 ps
+     - top-signoff-6
    * - Worst setup, whole hierarchy flat (``func``)
-     - -33.8 ps, ``m_result_tready`` to ``u_merge``
-     - +89.6 ps
-     - top-route-6
+     - -39.4 ps, ``m_result_tready`` to ``u_merge``
+     - +121.2 ps
+     - top-route-7
    * - Worst hold, whole hierarchy flat (``func``)
-     - +18.6 ps
-     - +0.6 ps
-     - top-route-6
+     - +12.4 ps
+     - +1.0 ps
+     - top-route-7
 
 The skew across the block misses its 100 ps, so the chip must not rely on
 it when it balances its own registers against the block's ports. The
 block's Liberty view gives the insertion delay to each port register.
 
-Virus power is 64.9 mW a lane (lane-signoff-3) and about 546 mW for the
-block with each lane at its own figure (top-signoff-2). Static drop at that
+Virus power is 64.9 mW a lane (lane-signoff-3) and about 547 mW for the
+block with each lane at its own figure (top-signoff-6). Static drop at that
 power is 0.372% on VDD and 0.369% on VSS inside a lane and 1.67% and
-1.71% from the bumps (top-signoff-5) to the lanes' pins, 2.1% in all, or 2.6% at 1.25
-times the virus power against the 3% of this budget.
+1.71% from the bumps (top-signoff-6) to the lanes' pins, 2.1% in all, or
+2.6% at 1.25 times the virus power against the 3% of this budget.
 
 Deliverables
 ------------

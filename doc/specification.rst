@@ -588,7 +588,18 @@ stripes, where global route used 88% of M3 and the detailed router left
 865 violations in a 35 um patch (run top-route-3); bit-sliced, the same
 patch used 69% of M3 at global route and the top's wire fell by 12% (run
 top-place-9). The global placer is held to four fifths of its density over
-the storage by a partial blockage, removed once global placement ends. The TAP's 83-bit data register is held in a block beside the
+the storage by a partial blockage, removed once global placement ends.
+Below the storage, in the band above the result pins, each bit's column
+goes on: its four skid and four output registers stand in eight rows from
+6.48 um down to 2.70 um, and the beat's gates that serve that bit alone
+(about 51 of them) are packed over half the column's width from 7.29 um
+up, during global placement. The merge builds its beat in four groups of
+16 bits (``bje_merge_beat``), each decoding the lanes' take and slot into
+its own one-hot selects, so that only the 8 takes and 16 slot bits run
+along the whole row. With one decode for all 64 bits, its 32 select lines
+drew the band's gates in from both ends of the row, and the detailed
+router failed where the wires from the row's ends met them (runs
+top-route-6, top-place-12 and top-place-13). The TAP's 83-bit data register is held in a block beside the
 TAP's controller in the hub during global placement, so that the ``tck``
 tree stays in the hub; left free, it followed the BIST fail bits out to
 the lanes (run top-route-3). The gaps between

@@ -336,3 +336,27 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 7,410 violations halfway through the first iteration (9,147 in top-route-6)
      - not read
+   * - top-route-7
+     - GDS (beat decoded per group of 16 bits; each bit's registers and gates held in its column)
+     - -11.36 (extracted, flow's ECO report)
+     - -0.23
+     - -11.35 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations after 4 iterations (1 h 17 min)
+     - 150,879 with the lanes
+   * - top-eco-2
+     - ECO stage with repair on top-route-7 (130 cells changed, 233 nets to the router), ended by the machine's memory in the router's first iteration
+     - +8.9 on the estimate after repair
+     - 0 on the estimate
+     - +5.0 on the estimate
+     - not run
+     - not finished
+     - not read
+   * - top-signoff-6
+     - sign-off on top-route-7 without drc (two runs, the first ended by the machine's memory); routing and LVS pass
+     - -11.4
+     - -0.184
+     - +4.1 (FF)
+     - 0
+     - router and LVS clean; 4 slew pins over
+     - 150,879 with the lanes

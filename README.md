@@ -9,7 +9,7 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-route-6](runs/top-route-6.png)
+![bje_top routed with its eight lanes, run top-route-7](runs/top-route-7.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
@@ -17,61 +17,65 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 ## Status
 
 The design is not signed off. The figures below come from the runs named
-with them: the lane's from the flow of commit `81ab5cd` (run lane-route-3),
-the top's from the flow of commit `4cd3b40` (run top-route-6). The RTL is
-frozen at `d952f7d`.
+with them: the lane's from the flow of commit `81ab5cd` (run lane-route-3)
+and, with its hold margin raised, commit `e6a5b39` (run lane-route-4); the
+top's from the flow and RTL of commit `5bfd90b` (run top-route-7, on the
+lane of lane-route-3).
 
-- The lane gives SIGNOFF PASS (whole runs lane-signoff-3 and
-  lane-signoff-4, the latter on the GDS it hands on): 28 checks pass and 6
-  do not apply.
-- The top is built on that lane (top-route-6). Its sign-off run
-  top-signoff-5 left out routing, DRC and the RTL benches for time. Slack
-  passes at every corner in both modes (setup +0.6 ps at SS on
-  `m_result_tready`, hold +3.9 ps at FF); the ring return's hold misses of
-  top-route-5 are gone with the flow's wider hold margins. Open: signal
-  slew on seven pins (worst 0.332 ns against 0.32); 1,569 router
-  violations in two patches under the merge's storage, where the buffer
-  trees of the beat's select lines gather; the LVS shorts that go with
-  them.
-- DRC was judged on top-route-5 (run top-drc-5): 37 markers in that
-  patch, and 47,989 M4.W.3 markers, every one on the lanes' grid vias over
-  their SRAMs, whose kit cells are empty in the lane's GDS. The lane's own
-  sign-off judges its SRAMs as black boxes and finds none; that rule is
-  pending as a `tool:` row, with `make drc-nested-macros` standing in.
-- Open across the hierarchy (the project's own measures): flat setup
-  -33.8 ps at SS on `m_result_tready` (flat hold now passes); skew across
-  the hierarchy over 100 ps (figures with `measure-top`).
-- The ECO stage after routing (`make top-eco`) extracts, repairs and routes
-  only the changed nets. On the top (run top-eco-1) its repair fixed the
-  misses it saw, but the detailed router's first incremental iteration took
-  25 minutes and 28 GB and left 362 violations, so repair stays off on the
-  top.
+- The lane gives SIGNOFF PASS (lane-signoff-4 on lane-route-3, the lane
+  inside top-route-7; lane-signoff-5 on lane-route-4, whose hold margin of
+  16 ps gives +7.6 ps at FF instead of +3.7, and which the top's next run
+  takes).
+- The top (top-route-7) routes clean: the detailed router left no
+  violation after four iterations, the sign-off's routing check and LVS
+  pass, and 23 other checks pass in run top-signoff-6, IR among them.
+  That came from two changes (review row 24): the merge decodes the lanes'
+  choice once for each group of 16 bits (`rtl/bje_merge_beat.sv`), and
+  each bit's skid and output registers and the gates that serve it alone
+  are held in its column during global placement.
+- Open at the top: setup -11.4 ps at SS on 48 endpoints, from a lane FIFO's
+  ready through the select into the skid registers; signal slew on 4 pins
+  (worst 0.365 ns against 0.32, on a route register in front of lane 6).
+  An ECO with sizing alone closed the setup miss on the estimate, but its
+  router was ended by the machine running out of memory (run top-eco-2);
+  repair stays off in the committed ECO stage.
+- DRC has not finished on top-route-7: the deck had judged 308 of 794
+  windows at landing (run top-drc-7). On top-route-5 (run top-drc-5) it
+  found 37 markers in the router's patch, which is gone, and 47,989 M4.W.3
+  markers on the lanes' grid vias over their SRAMs, whose kit cells are
+  empty in the lane's GDS; that rule is pending as a `tool:` row, with
+  `make drc-nested-macros` standing in.
+- Open across the hierarchy (the project's own measures on top-route-7):
+  flat setup -39.4 ps at SS on `m_result_tready` (flat hold passes, +1.0
+  ps at FF); skew across the hierarchy 116.0 ps on `clk` and 247.5 ps on
+  `ring_clk` at SS.
 - `signoff/pending` lists every miss with its figure and run.
 - Release 1.0 has not been made: no whole `make signoff` run from a clean
   checkout has been made, and the top is not signed off. Such a run takes
-  about seven hours on this machine (lane 1 h, top 3.5 h with 2.75 h of
-  detailed routing, top sign-off over 2 h), more than one working session.
+  about six hours on this machine (lane 1 h, top 2.5 h with 1.3 h of
+  detailed routing, top sign-off with DRC over 2 h), more than one working
+  session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload` |
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
-| Setup and hold slack, lane | not negative | setup +79.1 ps SS, hold +3.7 ps FF | lane-signoff-3 |
-| Setup and hold slack, top | not negative | setup +0.6 ps SS (`m_result_tready`), hold +3.9 ps FF, every corner in both modes | top-signoff-5 |
-| Flat timing of the hierarchy | not negative | setup -33.8 ps SS (`m_result_tready`, TNS -1.79 ns), +89.6 ps FF; hold +18.6 ps SS, +0.6 ps FF (func and shift) (miss) | top-route-6, `flat-timing` |
+| Setup and hold slack, lane | not negative | setup +79.1 ps SS, hold +3.7 ps FF (lane-route-3); setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4) | lane-signoff-4, lane-signoff-5 |
+| Setup and hold slack, top | not negative | setup -11.4 ps SS on 48 endpoints, TNS -0.184 ns (merge select into `skid_data`) (miss); hold passes at every corner in both modes | top-signoff-6 |
+| Flat timing of the hierarchy | not negative | setup -39.4 ps SS (`m_result_tready`, TNS -1.66 ns), +121.2 ps FF; hold +12.4 ps SS, +1.0 ps FF (func; shift not run on top-route-7) (miss) | top-route-7, `flat-timing` |
 | Skew within a lane | at most 80 ps | 48.8 ps at SS, 34.5 ps at FF | lane-route-3, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 119.7 ps SS (73.0 FF), `ring_clk` 222.9 ps SS (160.7 FF) (miss) | top-route-6, `measure-top` |
-| Clock slew | at most 60 ps | both levels pass | lane-signoff-4, top-signoff-5 |
-| Signal slew | at most 320 ps | lane passes; top 332 ps at SS on one strip buffer, 322 ps at FF on six merge pins in the router's patch (miss) | lane-signoff-4, top-signoff-5 |
+| Skew across the hierarchy | at most 100 ps | `clk` 116.0 ps SS (69.7 FF), `ring_clk` 247.5 ps SS (186.1 FF) (miss) | top-route-7, `measure-top` |
+| Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-6 |
+| Signal slew | at most 320 ps | lane passes; top 365 ps at SS on 4 pins, worst a route register in front of lane 6 (miss) | lane-signoff-5, top-signoff-6 |
 | Static IR drop, lane | at most 0.6% | 0.372% VDD, 0.369% VSS (maps `runs/lane-ir-*-2.png`, before `-1`) | lane-signoff-3 |
-| Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-5, top-signoff-3 |
-| Virus power | | lane 64.9 mW; top 546.4 mW on the workload at TT with each lane at its own 64.87 mW | lane-signoff-4, top-signoff-5 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top 1,569 router violations and 30 LVS shorts, all under the merge's storage (miss); top deck on top-route-5: 37 markers there and 47,989 M4.W.3 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-4, top-route-6, top-signoff-5, top-drc-5 |
+| Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-6, top-signoff-3 |
+| Virus power | | lane 64.9 mW; top 546.7 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-6 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean (top-route-7); top deck not finished on top-route-7 (308 of 794 windows at landing); on top-route-5, 37 markers in the router's patch, since gone, and 47,989 M4.W.3 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-6, top-drc-7, top-drc-5 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-6) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (top-route-6) | four-state reset simulation |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-7) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (top-route-7) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -79,16 +83,19 @@ The lane's res_done mutant is caught only by the lane's own bench
 release; the top's bench alone catches 19 of the lane's 20. SRAM figures rest
 on the kit's typical-only macro views and are estimates. The whole sign-off
 runs judge DRC on part of the die's 10 um windows, as the command does at
-this size. Known weaknesses besides the misses above: the top's router
-violations and LVS shorts lie where the buffer trees of the merge's 32 beat
-select lines, each read by all 64 bit slices, gather with the gates they
-feed (top-route-6); three different floorplans of that band have each left
-the router with violations there (34, 557 and 1,569 in top-route-4, -5 and
--6). The top's DRC judges the lanes' SRAM footprints, where the lane's own
-sign-off sees black boxes (review row 26). The hand-off views' flat
-timing reads hold -0.4 ps at FF inside lane 2, where the lane alone has
-+3.7 ps (top-signoff-5): the lane keeps too little hold margin for its
-place in the top.
+this size. Known weaknesses besides the misses above: the merge holds
+the top's critical paths: its select into the skid registers (-11.4 ps at
+SS in the sign-off) and, flat, `m_result_tready` into its output
+registers (-39.4 ps); the select's rank
+adders now stand in the middle of the band under the storage, where the
+densest 5 um bin of the placement holds 1,064 instance pins
+(top-route-7). The band's gates are held in their columns by a script that
+finds them by their reach to one bit's registers; a different synthesis
+could change which gates it holds. The top's DRC judges the lanes' SRAM
+footprints, where the lane's own sign-off sees black boxes (review row 26).
+The top of top-route-7 still holds the lane of lane-route-3, with +3.7 ps
+of hold at FF alone; the hand-off views of top-route-6 read -0.4 ps inside
+lane 2, and the views have not been written for top-route-7.
 
 ## Power sources
 
