@@ -354,8 +354,9 @@ the design as built.
        lanes' SRAM footprints, and it fails on a marker placed in the hub
        (``tests/cases/drc_marker_outside_sram.txt``). With a real SRAM's
        layout the pads join its M4 pins; that layout is not on this
-       machine.
-     - Run top-drc-5.
+       machine. Tried again on top-route-7: 47,665 markers, all inside
+       the footprints, and the only rule that fails (run top-drc-7).
+     - Runs top-drc-5, top-drc-7.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

@@ -309,7 +309,8 @@ The figures below come from the routed databases of runs lane-route-3
 (the lane) and top-route-7 (the top, built on that lane), the sign-off
 runs lane-signoff-4 and top-signoff-6 (the latter without DRC), and the
 project's own measures. The top routes clean in top-route-7 (review row
-24); its DRC had not finished at the time of writing (run top-drc-7).
+24), and its DRC fails only M4.W.3 over the lanes' empty SRAM cells (run
+top-drc-7).
 Figures that involve the SRAMs rest on the kit's typical-only macro views
 and are estimates.
 

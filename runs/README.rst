@@ -360,3 +360,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router and LVS clean; 4 slew pins over
      - 150,879 with the lanes
+   * - top-drc-7
+     - the kit deck on top-route-7 (794 of 3,969 windows)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - M4.W.3 only, 47,665 markers, all over the lanes' empty SRAM cells (drc-nested-macros passes)
+     - 150,879 with the lanes

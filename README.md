@@ -39,12 +39,12 @@ lane of lane-route-3).
   An ECO with sizing alone closed the setup miss on the estimate, but its
   router was ended by the machine running out of memory (run top-eco-2);
   repair stays off in the committed ECO stage.
-- DRC has not finished on top-route-7: the deck had judged 308 of 794
-  windows at landing (run top-drc-7). On top-route-5 (run top-drc-5) it
-  found 37 markers in the router's patch, which is gone, and 47,989 M4.W.3
-  markers on the lanes' grid vias over their SRAMs, whose kit cells are
-  empty in the lane's GDS; that rule is pending as a `tool:` row, with
-  `make drc-nested-macros` standing in.
+- DRC on top-route-7 (run top-drc-7, 794 of 3,969 windows) fails one
+  rule only: M4.W.3, 47,665 markers, every one on the lanes' grid vias
+  over their SRAMs, whose kit cells are empty in the lane's GDS while the
+  lane's own sign-off judges them as black boxes. That rule is pending as
+  a `tool:` row; `make drc-nested-macros` stands in and passes. The 37
+  markers of top-route-5's router patch are gone.
 - Open across the hierarchy (the project's own measures on top-route-7):
   flat setup -39.4 ps at SS on `m_result_tready` (flat hold passes, +1.0
   ps at FF); skew across the hierarchy 116.0 ps on `clk` and 247.5 ps on
@@ -71,7 +71,7 @@ lane of lane-route-3).
 | Static IR drop, lane | at most 0.6% | 0.372% VDD, 0.369% VSS (maps `runs/lane-ir-*-2.png`, before `-1`) | lane-signoff-3 |
 | Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-6, top-signoff-3 |
 | Virus power | | lane 64.9 mW; top 546.7 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-6 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean (top-route-7); top deck not finished on top-route-7 (308 of 794 windows at landing); on top-route-5, 37 markers in the router's patch, since gone, and 47,989 M4.W.3 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-6, top-drc-7, top-drc-5 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-6, top-drc-7 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
 | Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-7) | `scan-sim-lane`, `scan-sim-top` |
