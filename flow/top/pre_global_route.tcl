@@ -17,8 +17,13 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # 60), so the stage ends; the hold misses left are reported by the stage
 # and go to the routed database.
 set ::hold_repair_passes 2
+# The setup repair here keeps every buffer. In run top-route-7 it removed
+# place14039, which the slew repair just before had left halfway along the
+# net to u_route_6/lane_res_credit; the net then ran 210 um from one BUFx4f,
+# and the sign-off read 0.365 ns of slew at the register against 0.32 (run
+# top-signoff-6). Nothing checks slew again after this repair.
 proc repair_timing_helper {args} {
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
-  log_cmd repair_timing -setup {*}$margins -repair_tns 100 {*}$args -verbose
+  log_cmd repair_timing -setup {*}$margins -repair_tns 100 -skip_buffer_removal {*}$args -verbose
   log_cmd repair_timing -hold {*}$margins -max_passes $::hold_repair_passes {*}$args -verbose
 }
