@@ -352,6 +352,14 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not run
      - not finished
      - not read
+   * - top-eco-3
+     - ECO stage with repair on top-route-7, alone (same 130 cells and 233 nets as top-eco-2); stopped in the router's second iteration, about 20 minutes an iteration at 29.7 GB
+     - +8.9 on the estimate after repair
+     - 0 on the estimate
+     - +5.0 on the estimate
+     - not run
+     - 1,829 markers after the first iteration; not finished
+     - not read
    * - top-signoff-6
      - sign-off on top-route-7 without drc (two runs, the first ended by the machine's memory); routing and LVS pass
      - -11.4
