@@ -357,6 +357,25 @@ the design as built.
        machine. Tried again on top-route-7: 47,665 markers, all inside
        the footprints, and the only rule that fails (run top-drc-7).
      - Runs top-drc-5, top-drc-7.
+   * - 27
+     - The top's timing repair before detailed routing ended with no margin
+       (+0.94 ps at global route), and the routed, extracted top missed
+       setup by 11.4 ps at SS (run top-signoff-6). The setup repair there
+       also removed a buffer half-way along a route register's input, which
+       left a 210 um net on one BUFx4f and 0.365 ns of slew against 0.32.
+     - moderate
+     - Global route's repair works to a setup margin of 20 ps and a slew
+       margin of 30%, and keeps its buffers (run top-route-8). The routed
+       top still misses by 11.8 ps at SS on 5 endpoints (run
+       top-signoff-7): the merge's select, and the synchronous reset into
+       lane 7's route registers, launched 118 ps after their clock from a
+       register on lane 1's route feed, behind three hold buffers, over
+       about 720 um of the south strip. Long nets in the strip read up to
+       37% more wire capacitance extracted than estimated, where 2,922
+       sampled nets read 13% less on the whole (``scripts/measure/
+       rc_compare.tcl``): the strip's coupling is not in the estimate.
+       Three slew misses remain (worst 0.358 ns), all on strip nets. Open.
+     - Runs top-route-7, top-eco-3, top-route-8, top-signoff-7.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long
