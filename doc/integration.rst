@@ -305,12 +305,11 @@ all accepted probes have left the result port.
 Measured figures
 ----------------
 
-The figures below come from the routed databases of runs lane-route-3
-(the lane) and top-route-7 (the top, built on that lane), the sign-off
-runs lane-signoff-4 and top-signoff-6 (the latter without DRC), and the
-project's own measures. The top routes clean in top-route-7 (review row
-24), and its DRC fails only M4.W.3 over the lanes' empty SRAM cells (run
-top-drc-7).
+The figures below come from the routed databases of runs lane-route-4
+(the lane) and top-route-8 (the top, built on that lane), the whole
+sign-off runs lane-signoff-5 and top-signoff-7, and the project's own
+measures. The top routes clean in top-route-8; it is not signed off (setup
+-11.8 ps at SS, 3 slew pins; see the README).
 Figures that involve the SRAMs rest on the kit's typical-only macro views
 and are estimates.
 
@@ -322,42 +321,42 @@ and are estimates.
      - FF
      - Run
    * - Lane clock insertion to its registers (``clk``)
-     - 259 ps
+     - 260 ps
      -
-     - lane-signoff-3
+     - lane-signoff-5
    * - Skew within a lane (``clk``)
-     - 48.8 ps
-     - 34.5 ps
-     - lane-route-3
+     - 47.2 ps
+     - 35.7 ps
+     - lane-route-4
    * - Skew across the block (``clk``), pin to every register
-     - 116.0 ps
-     - 69.7 ps
-     - top-route-7
+     - 119.6 ps
+     - 69.4 ps
+     - top-route-8
    * - Skew across the block (``ring_clk``)
-     - 247.5 ps
-     - 186.1 ps
-     - top-route-7
+     - 247.9 ps
+     - 187.4 ps
+     - top-route-8
    * - Worst setup and hold of the block, lanes as Liberty views
-     - setup -11.4 ps, ``u_merge`` select into ``skid_data``
-     - hold +4.1 ps
-     - top-signoff-6
+     - setup -11.8 ps, ``core_rst_n`` into lane 7's route registers
+     - hold +2.3 ps
+     - top-signoff-7
    * - Worst setup, whole hierarchy flat (``func``)
-     - -39.4 ps, ``m_result_tready`` to ``u_merge``
-     - +121.2 ps
-     - top-route-7
+     - -12.3 ps, ``m_result_tready`` to ``u_merge``
+     - +136.4 ps
+     - top-route-8
    * - Worst hold, whole hierarchy flat (``func``)
-     - +12.4 ps
-     - +1.0 ps
-     - top-route-7
+     - +10.1 ps
+     - +2.3 ps
+     - top-route-8
 
 The skew across the block misses its 100 ps, so the chip must not rely on
 it when it balances its own registers against the block's ports. The
 block's Liberty view gives the insertion delay to each port register.
 
-Virus power is 64.9 mW a lane (lane-signoff-3) and about 547 mW for the
-block with each lane at its own figure (top-signoff-6). Static drop at that
-power is 0.372% on VDD and 0.369% on VSS inside a lane and 1.67% and
-1.71% from the bumps (top-signoff-6) to the lanes' pins, 2.1% in all, or
+Virus power is 64.9 mW a lane (lane-signoff-5) and about 547 mW for the
+block with each lane at its own figure (top-signoff-7). Static drop at that
+power is 0.385% inside a lane (lane-signoff-5) and 1.68% on VDD and 1.71%
+on VSS from the bumps to the lanes' pins (top-signoff-7), 2.1% in all, or
 2.6% at 1.25 times the virus power against the 3% of this budget.
 
 Deliverables

@@ -376,3 +376,19 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - M4.W.3 only, 47,665 markers, all over the lanes' empty SRAM cells (drc-nested-macros passes)
      - 150,879 with the lanes
+   * - top-route-8
+     - GDS (from the tree on the lane of lane-route-4; repair at global route to 20 ps of setup and 30% of slew, buffers kept)
+     - -11.82 (extracted, flow's ECO report)
+     - -0.039
+     - -8.43 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations after 8 iterations (1 h 15 min)
+     - 150,927 with the lanes
+   * - top-signoff-7
+     - whole sign-off on top-route-8 (every check); routing, LVS, IR and power pass
+     - -11.8
+     - -0.039
+     - +2.3 (FF)
+     - 0
+     - router and LVS clean; 3 slew pins over; deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs
+     - 150,927 with the lanes

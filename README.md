@@ -9,7 +9,7 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-route-7](runs/top-route-7.png)
+![bje_top routed with its eight lanes, run top-route-8](runs/top-route-8.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
@@ -17,65 +17,67 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 ## Status
 
 The design is not signed off. The figures below come from the runs named
-with them: the lane's from the flow of commit `81ab5cd` (run lane-route-3)
-and, with its hold margin raised, commit `e6a5b39` (run lane-route-4); the
-top's from the flow and RTL of commit `5bfd90b` (run top-route-7, on the
-lane of lane-route-3).
+with them: the lane's from the flow of commit `e6a5b39` (run lane-route-4,
+hold margin 16 ps); the top's from the flow and RTL of commit `02797a9`
+(run top-route-8, on the lane of lane-route-4).
 
-- The lane gives SIGNOFF PASS (lane-signoff-4 on lane-route-3, the lane
-  inside top-route-7; lane-signoff-5 on lane-route-4, whose hold margin of
-  16 ps gives +7.6 ps at FF instead of +3.7, and which the top's next run
-  takes).
-- The top (top-route-7) routes clean: the detailed router left no
-  violation after four iterations, the sign-off's routing check and LVS
-  pass, and 23 other checks pass in run top-signoff-6, IR among them.
-  That came from two changes (review row 24): the merge decodes the lanes'
-  choice once for each group of 16 bits (`rtl/bje_merge_beat.sv`), and
-  each bit's skid and output registers and the gates that serve it alone
-  are held in its column during global placement.
-- Open at the top: setup -11.4 ps at SS on 48 endpoints, from a lane FIFO's
-  ready through the select into the skid registers; signal slew on 4 pins
-  (worst 0.365 ns against 0.32, on a route register in front of lane 6).
-  An ECO with sizing alone closed the setup miss on the estimate, but its
-  router was ended by the machine running out of memory (run top-eco-2);
-  repair stays off in the committed ECO stage.
-- DRC on top-route-7 (run top-drc-7, 794 of 3,969 windows) fails one
-  rule only: M4.W.3, 47,665 markers, every one on the lanes' grid vias
-  over their SRAMs, whose kit cells are empty in the lane's GDS while the
-  lane's own sign-off judges them as black boxes. That rule is pending as
-  a `tool:` row; `make drc-nested-macros` stands in and passes. The 37
-  markers of top-route-5's router patch are gone.
-- Open across the hierarchy (the project's own measures on top-route-7):
-  flat setup -39.4 ps at SS on `m_result_tready` (flat hold passes, +1.0
-  ps at FF); skew across the hierarchy 116.0 ps on `clk` and 247.5 ps on
-  `ring_clk` at SS.
+- The lane gives SIGNOFF PASS (lane-signoff-5 on lane-route-4, the lane
+  inside top-route-8).
+- The top (top-route-8) routes clean: no router violation after eight
+  iterations. The whole sign-off run top-signoff-7 passes every check but
+  three: slack, electrical and drc. Routing, LVS, IR (1.68% VDD, 1.71%
+  VSS), power, clocks, equivalence, gate-level simulation, bench,
+  coverage and mutants pass.
+- Open at the top: setup -11.8 ps at SS on 8 endpoints (TNS -0.039 ns,
+  from -0.184 ns in top-route-7). The worst path is the synchronous reset
+  from `core_rst_n` into lane 7's route registers: it launches 118 ps after
+  its capture clock, behind three hold buffers, over about 720 um of the
+  south strip. Next come the merge's select into the skid registers
+  (-11.5 ps). Signal slew is over on 3 pins (worst 0.358 ns against 0.32),
+  all on 140 to 150 um nets along the south strip. Repair at global route
+  now works to 20 ps of setup and 30% of slew (review row 27), but the
+  strip's long nets read up to 37% more wire capacitance extracted than
+  estimated (`scripts/measure/rc_compare.tcl`), which that margin did not
+  cover. An ECO on the routed top costs a whole pass of the detailed router
+  (about 20 minutes an iteration at 29.7 GB, run top-eco-3), and repair
+  stays off in the committed ECO stage.
+- DRC (in top-signoff-7, 794 of 3,969 windows) fails one rule only:
+  M4.W.3, 47,665 markers, every one on the lanes' grid vias over their
+  SRAMs, whose kit cells are empty in the lane's GDS while the lane's own
+  sign-off judges them as black boxes. That rule is pending as a `tool:`
+  row; `make drc-nested-macros` stands in and passes (0 markers outside
+  the SRAM footprints).
+- Open across the hierarchy (the project's own measures on top-route-8):
+  flat setup -12.3 ps at SS on `m_result_tready` (from -39.4 ps; flat hold
+  passes, +2.3 ps at FF; shift passes); skew across the hierarchy 119.6 ps
+  on `clk` and 247.9 ps on `ring_clk` at SS.
 - `signoff/pending` lists every miss with its figure and run.
 - Release 1.0 has not been made: no whole `make signoff` run from a clean
   checkout has been made, and the top is not signed off. Such a run takes
   about six hours on this machine (lane 1 h, top 2.5 h with 1.3 h of
-  detailed routing, top sign-off with DRC over 2 h), more than one working
-  session.
+  detailed routing, top sign-off with DRC about 2 h), more than one
+  working session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload` |
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
-| Setup and hold slack, lane | not negative | setup +79.1 ps SS, hold +3.7 ps FF (lane-route-3); setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4) | lane-signoff-4, lane-signoff-5 |
-| Setup and hold slack, top | not negative | setup -11.4 ps SS on 48 endpoints, TNS -0.184 ns (merge select into `skid_data`) (miss); hold passes at every corner in both modes | top-signoff-6 |
-| Flat timing of the hierarchy | not negative | setup -39.4 ps SS (`m_result_tready`, TNS -1.66 ns), +121.2 ps FF; hold +12.4 ps SS, +1.0 ps FF (func; shift not run on top-route-7) (miss) | top-route-7, `flat-timing` |
-| Skew within a lane | at most 80 ps | 48.8 ps at SS, 34.5 ps at FF | lane-route-3, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 116.0 ps SS (69.7 FF), `ring_clk` 247.5 ps SS (186.1 FF) (miss) | top-route-7, `measure-top` |
-| Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-6 |
-| Signal slew | at most 320 ps | lane passes; top 365 ps at SS on 4 pins, worst a route register in front of lane 6 (miss) | lane-signoff-5, top-signoff-6 |
-| Static IR drop, lane | at most 0.6% | 0.372% VDD, 0.369% VSS (maps `runs/lane-ir-*-2.png`, before `-1`) | lane-signoff-3 |
-| Static IR drop, top | at most 1.8% | 1.67% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-6, top-signoff-3 |
-| Virus power | | lane 64.9 mW; top 546.7 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-6 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-6, top-drc-7 |
+| Setup and hold slack, lane | not negative | setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4) | lane-signoff-5 |
+| Setup and hold slack, top | not negative | setup -11.8 ps SS on 8 endpoints, TNS -0.039 ns (the reset into lane 7's route registers, then the merge select into `skid_data`) (miss); hold passes at every corner in both modes, +2.3 ps FF | top-signoff-7 |
+| Flat timing of the hierarchy | not negative | func: setup -12.3 ps SS (`m_result_tready`, TNS -69.3 ps) (miss), +136.4 ps FF; hold +10.1 ps SS, +2.3 ps FF; shift passes at both corners | top-route-8, `flat-timing` |
+| Skew within a lane | at most 80 ps | 47.2 ps at SS, 35.7 ps at FF | lane-route-4, `measure-lane` |
+| Skew across the hierarchy | at most 100 ps | `clk` 119.6 ps SS (69.4 FF), `ring_clk` 247.9 ps SS (187.4 FF) (miss) | top-route-8, `measure-top` |
+| Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-7 |
+| Signal slew | at most 320 ps | lane passes; top 358 ps at SS on 3 pins, all on long nets along the south strip (miss) | lane-signoff-5, top-signoff-7 |
+| Static IR drop, lane | at most 0.6% | 0.385% (maps `runs/lane-ir-*-2.png` from lane-signoff-3, before `-1`) | lane-signoff-5 |
+| Static IR drop, top | at most 1.8% | 1.68% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-7 |
+| Virus power | | lane 64.9 mW; top 547.3 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-7 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-7 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-3, top-route-7) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (top-route-7) | four-state reset simulation |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-4, top-route-8) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (top-route-8) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -83,19 +85,19 @@ The lane's res_done mutant is caught only by the lane's own bench
 release; the top's bench alone catches 19 of the lane's 20. SRAM figures rest
 on the kit's typical-only macro views and are estimates. The whole sign-off
 runs judge DRC on part of the die's 10 um windows, as the command does at
-this size. Known weaknesses besides the misses above: the merge holds
-the top's critical paths: its select into the skid registers (-11.4 ps at
-SS in the sign-off) and, flat, `m_result_tready` into its output
-registers (-39.4 ps); the select's rank
-adders now stand in the middle of the band under the storage, where the
-densest 5 um bin of the placement holds 1,064 instance pins
-(top-route-7). The band's gates are held in their columns by a script that
-finds them by their reach to one bit's registers; a different synthesis
-could change which gates it holds. The top's DRC judges the lanes' SRAM
-footprints, where the lane's own sign-off sees black boxes (review row 26).
-The top of top-route-7 still holds the lane of lane-route-3, with +3.7 ps
-of hold at FF alone; the hand-off views of top-route-6 read -0.4 ps inside
-lane 2, and the views have not been written for top-route-7.
+this size. Known weaknesses besides the misses above: the top's timing
+repair works on estimated wires, and the long nets of the south strip,
+where every wire from the hub to lanes 3 to 7 runs side by side, read up
+to 37% more capacitance once extracted (top-route-8); the margins at
+global route do not cover that, and the hold margin at FF is thin (+2.3
+ps). The synchronous reset reaches the eight route blocks from one
+register in the hub, clocked 118 ps after lane 7's route registers
+that it resets. The select's rank adders stand in the middle of the band under
+the merge's storage (review row 24). The band's gates are held in their
+columns by a script that finds them by their reach to one bit's
+registers; a different synthesis could change which gates it holds. The
+top's DRC judges the lanes' SRAM footprints, where the lane's own
+sign-off sees black boxes (review row 26).
 
 ## Power sources
 
