@@ -355,8 +355,9 @@ the design as built.
        (``tests/cases/drc_marker_outside_sram.txt``). With a real SRAM's
        layout the pads join its M4 pins; that layout is not on this
        machine. Tried again on top-route-7: 47,665 markers, all inside
-       the footprints, and the only rule that fails (run top-drc-7).
-     - Runs top-drc-5, top-drc-7.
+       the footprints, and the only rule that fails (run top-drc-7); the
+       same on top-route-8 (run top-signoff-7).
+     - Runs top-drc-5, top-drc-7, top-signoff-7.
    * - 27
      - The top's timing repair before detailed routing ended with no margin
        (+0.94 ps at global route), and the routed, extracted top missed
