@@ -33,6 +33,8 @@ and a second rebuild of the top on lane-route-4 was due as well.
 Cause and next step: each iteration of the detailed router sweeps the whole
 623 um die whatever the number of changed nets, so on the top an ECO is not
 cheap. The misses that it would mend were made before detailed routing,
-and are mended there instead (top-route-8): the repair at global route
-works to a setup margin of 20 ps and a slew margin of 30%, and keeps its
-buffers. The committed ECO stage keeps repair off.
+and the next run worked on them there (top-route-8): the repair at
+global route works to a setup margin of 20 ps and a slew margin of 30%,
+and keeps its buffers. That cut the routed top's setup miss from 48
+endpoints to 8 but left -11.8 ps and 3 slew pins (top-signoff-7). The
+committed ECO stage keeps repair off.
