@@ -44,7 +44,7 @@ lane-gate-cases: lane-place lane-case-mirrored_east_bank
 # The whole sign-off: both levels to GDS, the command at each level, then
 # the project's own scripts. Every part runs, and the target fails if any did.
 SIGNOFF_STEPS = signoff-lane signoff-top drc-nested-macros drc-nested-macros-cases scan-sim-lane scan-sim-top reset-sim measure-lane measure-top \
-  flat-timing-slow-func flat-timing-fast-func flat-timing-slow-shift flat-timing-fast-shift top-merge-cases
+  flat-timing-slow-func flat-timing-fast-func flat-timing-slow-shift flat-timing-fast-shift top-merge-cases top-eco-cases
 
 signoff:
 	@failed=""; \

@@ -40,14 +40,14 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/lane_clock.tcl
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
-TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_extract.tcl \
+TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_vt.tcl flow/top/eco_vt_apply.tcl flow/top/eco_extract.tcl \
 	flow/top/layer_rc.tcl
 TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_GDS) flow/top/route.mk flow/top/routing.mk \
 	flow/scripts/gds_merge_check.py \
 	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
-.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-eco top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
+.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-eco top-eco-cases top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
 
 top-synth: $(TOP_FLOW)/synth.done
 top-gate: $(TOP_FLOW)/global.done
@@ -127,6 +127,7 @@ $(TOP_FLOW)/eco.done: $(TOP_FLOW)/eco.sum $(TOP_FLOW)/route.done
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco_before ECO_ODB=5_2_route_routed.odb ECO_LABEL=before
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_vt_apply
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb ECO_LABEL=after
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk do-5_3_fillcell do-5_route do-5_route.sdc
@@ -179,6 +180,23 @@ top-check-again:
 top-case-%: $(TOP_FLOW)/place.done
 	CASE_ODB=$(TOP_PLACED_ODB) CASE_OUTPUT=$(TOP_FLOW)/cases/$*.odb \
 		openroad -exit -no_init -no_splash tests/cases/top_$*.tcl
+
+# the threshold-swap ECO must reject swap lists that would move a wire or name
+# a cell or master wrongly
+TOP_ECO_CASES := outline from missing pins
+top-eco-cases: $(TOP_FLOW)/route.done
+	rm -rf $(TOP_FLOW)/cases/eco_vt
+	CASE_ODB=$(TOP_RESULTS)/5_2_route_routed.odb CASE_DIR=$(TOP_FLOW)/cases/eco_vt \
+		openroad -exit -no_init -no_splash tests/cases/top_eco_vt_swaps.tcl
+	for case in $(TOP_ECO_CASES); do \
+	  if ECO_REPAIR=vt RESULTS_DIR=$(TOP_FLOW)/cases/eco_vt/$$case \
+	      openroad -exit -no_init -no_splash -threads 1 flow/top/eco_vt_apply.tcl \
+	      > $(TOP_FLOW)/cases/eco_vt/$$case.log 2>&1; then \
+	    echo "eco vt case $$case: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -h "ERROR FLW" $(TOP_FLOW)/cases/eco_vt/$$case.log || { echo "eco vt case $$case: failed without the check's error"; exit 1; }; \
+	  test ! -e $(TOP_FLOW)/cases/eco_vt/$$case/5_2_route.odb; \
+	done
 
 # the gate and the floorplan check must reject the damaged inputs
 top-check-cases: $(TOP_FLOW)/place.done top-case-floorplan_damaged top-case-storage_astray top-case-band_astray

@@ -2,13 +2,20 @@
 # routing.mk alone, so an edit here reruns only this stage and the final one.
 include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk
 
-# Repair is off on the top. Its first trial extracted in the same session
-# as the router, which then laid every net again (1,197,137 violations
-# half-way through its first iteration, run top-route-4). With the
-# extraction in a session of its own the stage kept every untouched net on
-# the lane (run lane-eco-1), but it has not yet run on the top. The stage
-# still extracts and reports the routed top.
-export ECO_REPAIR = 0
+# Repair on the top swaps threshold flavours only (eco_vt.tcl): the kit's
+# flavours of a cell share outline and pin shapes, so every wire stays as
+# routed and no router runs. The full repair (ECO_REPAIR = 1: sizing,
+# buffers, then the detailed router on the changed nets) costs a whole pass
+# of the router over the 623 um die on the top, about 20 minutes an
+# iteration at 29.7 GB (run top-eco-3). Its first trial extracted in the
+# same session as the router, which then laid every net again (run
+# top-route-4); the extraction now has a session of its own.
+export ECO_REPAIR = vt
+# The swaps move no wire, so the extracted slack stays true after them and
+# the margin covers only the sign-off's own reading (equal to the stage's,
+# -11.8 ps both, runs top-route-8 and top-signoff-7).
+export ECO_VT_SETUP_MARGIN = 15
+export ECO_VT_PASSES = 10
 
 # Repair reads the extracted wires, so its margins only cover the nets that
 # it changes, which it estimates on placement until they are routed.

@@ -12,9 +12,13 @@ estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {!$::env(ECO_REPAIR)} {
+if {$::env(ECO_REPAIR) eq "0"} {
   utl::info FLW 576 "eco: repair is off (ECO_REPAIR), 0 cells changed, 0 nets rerouted"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+if {$::env(ECO_REPAIR) eq "vt"} {
+  source [file join [file dirname [info script]] eco_vt.tcl]
   exit
 }
 set repair_setup [expr {$setup < $::env(ECO_SETUP_MARGIN)}]
