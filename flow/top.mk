@@ -47,7 +47,7 @@ TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_GDS) flow/top/route.mk flow/top/ro
 	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
-.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-eco top-eco-cases top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
+.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-eco top-eco-cases top-eco-case-hold top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
 
 top-synth: $(TOP_FLOW)/synth.done
 top-gate: $(TOP_FLOW)/global.done
@@ -197,6 +197,22 @@ top-eco-cases: $(TOP_FLOW)/route.done
 	  grep -h "ERROR FLW" $(TOP_FLOW)/cases/eco_vt/$$case.log || { echo "eco vt case $$case: failed without the check's error"; exit 1; }; \
 	  test ! -e $(TOP_FLOW)/cases/eco_vt/$$case/5_2_route.odb; \
 	done
+	$(MAKE) --no-print-directory top-eco-case-hold
+
+# the hold floor after the swaps must fail on a 'before' figure of +1,000 ps
+TOP_ECO_HOLD_CASE := $(TOP_FLOW)/cases/eco_vt/hold
+top-eco-case-hold: $(TOP_FLOW)/eco.done
+	rm -rf $(TOP_ECO_HOLD_CASE)
+	mkdir -p $(TOP_ECO_HOLD_CASE)/results/asap7/bje_top/base $(TOP_ECO_HOLD_CASE)/logs/asap7/bje_top/base \
+		$(TOP_ECO_HOLD_CASE)/reports/asap7/bje_top/base
+	ln -s $(abspath $(TOP_RESULTS))/5_1_grt.sdc $(abspath $(TOP_RESULTS))/5_2_route.odb \
+		$(TOP_ECO_HOLD_CASE)/results/asap7/bje_top/base/
+	grep -v '^#' tests/cases/top_eco_vt_hold_floor.txt > $(TOP_ECO_HOLD_CASE)/results/asap7/bje_top/base/5_2_eco_vt_before.txt
+	if $(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk WORK_HOME=$(TOP_ECO_HOLD_CASE) run RUN_SCRIPT=flow/top/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb ECO_LABEL=after ECO_REPAIR=vt > $(TOP_ECO_HOLD_CASE).log 2>&1; then \
+	  echo "eco vt case hold: accepted, but it must fail"; exit 1; \
+	fi
+	grep -h "ERROR FLW-0601" $(TOP_ECO_HOLD_CASE).log
 
 # the gate and the floorplan check must reject the damaged inputs
 top-check-cases: $(TOP_FLOW)/place.done top-case-floorplan_damaged top-case-storage_astray top-case-band_astray
