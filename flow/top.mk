@@ -40,7 +40,7 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/lane_clock.tcl
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
-TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_vt.tcl flow/top/eco_vt_apply.tcl flow/top/eco_extract.tcl \
+TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_vt.tcl flow/top/eco_vt_apply.tcl flow/top/eco_vt_wires.tcl flow/top/eco_extract.tcl \
 	flow/top/layer_rc.tcl
 TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_GDS) flow/top/route.mk flow/top/routing.mk \
 	flow/scripts/gds_merge_check.py \
@@ -129,6 +129,9 @@ $(TOP_FLOW)/eco.done: $(TOP_FLOW)/eco.sum $(TOP_FLOW)/route.done
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_vt_apply
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco_vt ECO_ODB=5_2_route.odb ECO_LABEL=vt
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_round2 ECO_ROUND=2
+	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk run RUN_SCRIPT=flow/top/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco_after ECO_ODB=5_2_route.odb ECO_LABEL=after
 	$(TOP_LATE_ORFS) DESIGN_CONFIG=flow/top/eco.mk do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
@@ -197,6 +200,11 @@ top-eco-cases: $(TOP_FLOW)/route.done
 	  grep -h "ERROR FLW" $(TOP_FLOW)/cases/eco_vt/$$case.log || { echo "eco vt case $$case: failed without the check's error"; exit 1; }; \
 	  test ! -e $(TOP_FLOW)/cases/eco_vt/$$case/5_2_route.odb; \
 	done
+	if CASE_ODB=$(TOP_RESULTS)/5_2_route_routed.odb openroad -exit -no_init -no_splash -threads 1 \
+	    tests/cases/top_eco_vt_wire_lost.tcl > $(TOP_FLOW)/cases/eco_vt/wire_lost.log 2>&1; then \
+	  echo "eco vt case wire_lost: accepted, but it must fail"; exit 1; \
+	fi
+	grep -h "ERROR FLW-0598" $(TOP_FLOW)/cases/eco_vt/wire_lost.log
 	$(MAKE) --no-print-directory top-eco-case-hold
 
 # the hold floor after the swaps must fail on a 'before' figure of +1,000 ps

@@ -16,6 +16,11 @@ export ECO_REPAIR = vt
 # -11.8 ps both, runs top-route-8 and top-signoff-7).
 export ECO_VT_SETUP_MARGIN = 15
 export ECO_VT_PASSES = 10
+# A pin that stays over its slew limit after the swaps gets a buffer in a
+# second round (eco.tcl, ECO_ROUND = 2), which routes only the changed nets.
+# One pin stayed on top-route-8 (place14257/A, 358 ps, then 342 ps with its
+# driver swapped): a 148 um net along the south strip.
+export ECO_SLEW_ROUTE = 1
 
 # Repair reads the extracted wires, so its margins only cover the nets that
 # it changes, which it estimates on placement until they are routed.

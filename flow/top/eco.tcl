@@ -1,5 +1,22 @@
+# Round 1 (ECO_ROUND unset or 1) works on the routed database as ECO_REPAIR
+# says. Round 2 (ECO_ROUND = 2) follows the threshold swaps where
+# ECO_SLEW_ROUTE is 1: it mends the pins still over their slew limit with
+# new buffers and routes only their nets, on the swapped database and its
+# own extraction (5_2_eco_vt.spef), and repairs no setup or hold.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 2} {
+  if {$::env(ECO_REPAIR) ne "vt" || !$::env(ECO_SLEW_ROUTE)} {
+    puts "eco round 2: off (ECO_REPAIR $::env(ECO_REPAIR), ECO_SLEW_ROUTE $::env(ECO_SLEW_ROUTE))"
+    exit
+  }
+  set input_odb 5_2_route.odb
+  set input_spef 5_2_eco_vt.spef
+} else {
+  set input_odb 5_2_route_routed.odb
+  set input_spef 5_2_eco_before.spef
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_routed.odb 5_1_grt.sdc
+load_design $input_odb 5_1_grt.sdc
 source [file join [file dirname [info script]] layer_rc.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -9,20 +26,20 @@ set block [ord::get_db_block]
 # net again on top of its wires (221,709 violations at 30% of its first
 # iteration on the lane, against 15 without the extraction).
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+read_spef $::env(RESULTS_DIR)/$input_spef
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {$::env(ECO_REPAIR) eq "0"} {
+if {$round == 1 && $::env(ECO_REPAIR) eq "0"} {
   utl::info FLW 576 "eco: repair is off (ECO_REPAIR), 0 cells changed, 0 nets rerouted"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
 }
-if {$::env(ECO_REPAIR) eq "vt"} {
+if {$round == 1 && $::env(ECO_REPAIR) eq "vt"} {
   source [file join [file dirname [info script]] eco_vt.tcl]
   exit
 }
-set repair_setup [expr {$setup < $::env(ECO_SETUP_MARGIN)}]
-set repair_hold [expr {$hold < $::env(ECO_HOLD_MARGIN)}]
+set repair_setup [expr {$round == 1 && $setup < $::env(ECO_SETUP_MARGIN)}]
+set repair_hold [expr {$round == 1 && $hold < $::env(ECO_HOLD_MARGIN)}]
 # slew over the Liberty limit less the margin, on the extracted wires
 set slew_margin $::env(ECO_SLEW_MARGIN)
 set slews [sta::max_slew_violation_count]

@@ -1,3 +1,9 @@
+# ECO_LABEL vt extracts the swapped database for round 2 of eco.tcl, and
+# only when that round is on.
+if {$::env(ECO_LABEL) eq "vt" && ($::env(ECO_REPAIR) ne "vt" || !$::env(ECO_SLEW_ROUTE))} {
+  puts "eco extract vt: round 2 is off"
+  exit
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) 5_1_grt.sdc
 source [file join [file dirname [info script]] layer_rc.tcl]

@@ -20,21 +20,8 @@ proc eco_vt_box {mterm} {
   return [lsort $boxes]
 }
 
-# each net's wiring before the swaps: its count of wire segments and vias
-# and the length of its wire data
-proc eco_vt_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return NULL
-  }
-  return [list [$wire count] [$wire length]]
-}
-set wires [dict create]
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    dict set wires [$net getName] [eco_vt_wire $net]
-  }
-}
+source [file join [file dirname [info script]] eco_vt_wires.tcl]
+set wires [eco_vt_wire_table $block]
 
 set list [open $::env(RESULTS_DIR)/5_2_eco_vt_swaps.txt]
 set swaps 0
@@ -74,16 +61,6 @@ while {[gets $list line] >= 0} {
 close $list
 
 # every net keeps its wiring
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $wires $name] && [eco_vt_wire $net] ne [dict get $wires $name]} {
-    incr changed
-    puts "eco vt apply: $name lost or changed its wires"
-  }
-}
-if {$changed > 0} {
-  utl::error FLW 598 "eco vt apply: $changed nets lost or changed their wires"
-}
+eco_vt_wire_check $block $wires
 utl::info FLW 599 "eco vt apply: $swaps cells swapped, 0 moved, [dict size $wires] nets keep their wires, 0 rerouted"
 write_db $::env(RESULTS_DIR)/5_2_route.odb
