@@ -392,3 +392,19 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router and LVS clean; 3 slew pins over; deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs
      - 150,927 with the lanes
+   * - top-eco-4
+     - ECO round 1 on top-route-8: 14 threshold swaps (11 for setup to a 15 ps margin, 3 slew drivers), made in a bare session; 0 cells moved, 0 nets rerouted, 51,220 nets keep their wires
+     - +15.86 (extracted)
+     - 0
+     - -8.43 (extracted, against the flow's wider margins; unchanged)
+     - 0
+     - not routed again; 1 slew pin left (place14257/A, 341.9 ps)
+     - 150,927 with the lanes
+   * - top-eco-5
+     - ECO round 2 on top-eco-4: 2 buffers for the last slew pin, 4 nets routed, the rest kept; 45 minutes of router at up to 33.5 GB
+     - +8.71 (extracted)
+     - 0
+     - -8.37 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations after 4 iterations; 0 slew pins
+     - 150,928 with the lanes (64,939 instances)
