@@ -356,8 +356,9 @@ the design as built.
        layout the pads join its M4 pins; that layout is not on this
        machine. Tried again on top-route-7: 47,665 markers, all inside
        the footprints, and the only rule that fails (run top-drc-7); the
-       same on top-route-8 (run top-signoff-7).
-     - Runs top-drc-5, top-drc-7, top-signoff-7.
+       same on top-route-8 (run top-signoff-7) and after its ECO stage
+       (run top-signoff-8).
+     - Runs top-drc-5, top-drc-7, top-signoff-7, top-signoff-8.
    * - 27
      - The top's timing repair before detailed routing ended with no margin
        (+0.94 ps at global route), and the routed, extracted top missed
@@ -375,8 +376,23 @@ the design as built.
        37% more wire capacitance extracted than estimated, where 2,922
        sampled nets read 13% less on the whole (``scripts/measure/
        rc_compare.tcl``): the strip's coupling is not in the estimate.
-       Three slew misses remain (worst 0.358 ns), all on strip nets. Open.
-     - Runs top-route-7, top-eco-3, top-route-8, top-signoff-7.
+       Three slew misses remain (worst 0.358 ns), all on strip nets.
+       The ECO stage then closes them on the routed database without
+       laying it again. Round 1 swaps threshold flavours only (the kit's
+       L, R and SL cells share outline and pin shapes): 14 swaps, in a
+       session without the global router, which had dropped the swapped
+       cells' wires in a first trial (run top-eco-4, setup +15.9 ps
+       extracted). Round 2 buffers the one pin that the swaps left over its
+       slew limit, a 148 um strip net, and routes its 4 nets with the rest
+       kept (run top-eco-5: setup +8.7 ps, no slew pin). The estimate still
+       leaves out the strip's coupling, and the reset still comes from one
+       register clocked 118 ps after lane 7's route registers; both are
+       causes for the next rebuild. The whole sign-off of the ECO'd top
+       (run top-signoff-8) passes slack (setup +8.7 ps at SS, hold +4.0
+       ps at FF) and slew (worst 0.304 ns). Closed at sign-off; the two
+       causes stay open.
+     - Runs top-route-7, top-eco-3, top-route-8, top-signoff-7, top-eco-4,
+       top-eco-5, top-signoff-8.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

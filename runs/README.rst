@@ -408,3 +408,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - 0 router violations after 4 iterations; 0 slew pins
      - 150,928 with the lanes (64,939 instances)
+   * - top-signoff-8
+     - whole sign-off on top-eco-5 (every check); SIGNOFF OPEN with only the M4.W.3 tool row open; slack, electrical, routing, LVS, IR and power pass
+     - +8.7
+     - 0
+     - +4.0 (FF)
+     - 0
+     - router and LVS clean; no slew pin over; deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs
+     - 150,928 with the lanes
