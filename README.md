@@ -60,9 +60,10 @@ hold margin 16 ps); the top's from the flow and RTL of commit `02797a9`
 - `signoff/pending` lists every miss with its figure and run.
 - Release 1.0 has not been made: no whole `make signoff` run from a clean
   checkout has been made, and the top is not signed off. Such a run takes
-  about six hours on this machine (lane 1 h, top 2.5 h with 1.3 h of
-  detailed routing, top sign-off with DRC about 2 h), more than one
-  working session.
+  about seven hours on this machine (lane 1 h; top 3.5 h, with 1.3 h of
+  detailed routing and about 1 h for the ECO stage, whose second round
+  sweeps the whole die with the router; top sign-off with DRC about 2 h),
+  more than one working session.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
