@@ -71,9 +71,21 @@ again the synchronous reset into lane 7's route registers, and the round
 left its cells alone, so the change comes from the wiring that the router
 laid again near the new buffers. It was not traced further.
 
+The committed recipe was later started on the build by a stamp change
+(a new input of the stage, ``flow/top/eco_vt_report.tcl``, which reads the
+slew report and stops on a line it cannot read) and stopped in round 2's
+router. Up to there it repeated the trial exactly: the same 14 swaps
+(``FLW-0579``, setup 15.86 ps), the same apply (``FLW-0599``), an
+extraction of the swapped database equal to the trial's but for its date
+line, and the same round 2 (``FLW-0577``, ``FLW-0574``: 2 cells, 4 nets).
+The round-2 database of the trial was put back, and the stage's stamps were
+written again for the new input, which changes no result: on the stage's
+own report it reads the same three pins.
+
 ``make top-eco-cases`` passes on this database: the four bad swap lists,
-the destroyed net and the bad hold figure each fail with their check's
-error.
+the destroyed net, the two bad slew reports
+(``tests/cases/top_eco_vt_slew_report.tcl``, FLW-0603 and FLW-0604) and
+the bad hold figure each fail with their check's error.
 
 .. image:: top-eco-5.png
 

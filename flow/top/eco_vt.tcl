@@ -42,20 +42,13 @@ proc eco_vt_slacks {} {
 }
 
 # pins over their slew limit, read from the checker's own report
+source [file join [file dirname [info script]] eco_vt_report.tcl]
 proc eco_vt_slew_pins {} {
   set file [file join $::env(REPORTS_DIR) 5_2_eco_vt_slew.rpt]
   sta::redirect_file_begin $file
   report_check_types -max_slew -violators
   sta::redirect_file_end
-  set pins {}
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $stream
-  return $pins
+  return [eco_vt_read_slew_report $file [sta::max_slew_violation_count]]
 }
 
 proc eco_vt_fast_master {master} {
