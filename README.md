@@ -153,8 +153,8 @@ extracted wires (`flow/top/eco_vt.tcl` chooses, `flow/top/eco_vt_apply.tcl`
 swaps in a session of its own and checks that no cell moved and every net
 keeps its wires). Round 2 gives any pin still over its slew limit a buffer
 and routes only the changed nets. `make top-eco-cases` runs the stage's
-checks on bad swap lists and a bad hold figure from `tests/cases/`, which
-must fail.
+checks on bad swap lists, a net with its wires destroyed, bad slew reports
+and a bad hold figure from `tests/cases/`, which must fail.
 
 `make views` writes the hand-off views of both levels from their final
 databases into `build/views/` (GDS, abstract LEF, Liberty at SS, TT and FF,
