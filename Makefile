@@ -42,16 +42,51 @@ lane-gate-cases: lane-place lane-case-mirrored_east_bank
 	! $(MAKE) --no-print-directory lane-check LANE_CHECK_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb
 
 # The whole sign-off: both levels to GDS, the command at each level, then
-# the project's own scripts. Every part runs, and the target fails if any did.
-SIGNOFF_STEPS = signoff-lane signoff-top drc-nested-macros drc-nested-macros-cases scan-sim-lane scan-sim-top reset-sim measure-lane measure-top \
+# the project's own scripts. Every part runs, and the target fails if any
+# did. The top is placed beside the lane's tree and routing, the lane's
+# checks run beside the top's flow, and the top's own checks beside the
+# command's run on the top. The top's router (up to 33 GB) and the command
+# on the top (about 19 GB) never overlap.
+SIGNOFF_LANE_STEPS = signoff-lane scan-sim-lane measure-lane
+SIGNOFF_TOP_STEPS = signoff-top drc-nested-macros drc-nested-macros-cases
+SIGNOFF_OWN_STEPS = scan-sim-top reset-sim measure-top \
   flat-timing-slow-func flat-timing-fast-func flat-timing-slow-shift flat-timing-fast-shift top-merge-cases top-eco-cases
+SIGNOFF_STEPS = $(SIGNOFF_LANE_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_OWN_STEPS)
+SIGNOFF_LOG := $(BUILD)/signoff/steps.log
+# cores of the command at each level while other work runs beside it
+SIGNOFF_LANE_CORES := 5
+SIGNOFF_TOP_CORES := 10
 
 signoff:
-	@failed=""; \
+	@mkdir -p $(dir $(SIGNOFF_LOG)); rm -f $(SIGNOFF_LOG); \
+	steps() { \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$$cores; then echo "passed $$step"; \
+	    else echo "FAILED $$step"; fi >> $(SIGNOFF_LOG); \
+	  done; \
+	}; \
+	built() { \
+	  if $(MAKE) --no-print-directory "$$@"; then echo "passed $$*" >> $(SIGNOFF_LOG); \
+	  else echo "FAILED $$*" >> $(SIGNOFF_LOG); return 1; fi; \
+	}; \
+	cores=$(SIGNOFF_CORES); \
+	built lane-abstract-placed; \
+	built top-place & top_place=$$!; \
+	built lane-abstract lane-gds; lane=$$?; \
+	wait $$top_place; \
+	if [ $$lane -eq 0 ]; then (cores=$(SIGNOFF_LANE_CORES); steps $(SIGNOFF_LANE_STEPS)) & lane_steps=$$!; \
+	else for step in $(SIGNOFF_LANE_STEPS); do echo "FAILED $$step" >> $(SIGNOFF_LOG); done; fi; \
+	built top-final; top=$$?; \
+	[ -z "$${lane_steps:-}" ] || wait $$lane_steps; \
+	if [ $$top -eq 0 ]; then \
+	  (cores=$(SIGNOFF_TOP_CORES); steps $(SIGNOFF_TOP_STEPS)) & top_steps=$$!; \
+	  steps $(SIGNOFF_OWN_STEPS); wait $$top_steps; \
+	else for step in $(SIGNOFF_TOP_STEPS) $(SIGNOFF_OWN_STEPS); do echo "FAILED $$step" >> $(SIGNOFF_LOG); done; fi; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  grep -Eq "^(passed|FAILED) $$step$$" $(SIGNOFF_LOG) || echo "FAILED $$step (no verdict)" >> $(SIGNOFF_LOG); \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	cat $(SIGNOFF_LOG); \
+	if grep -q '^FAILED' $(SIGNOFF_LOG); then echo "signoff: failed: $$(grep '^FAILED' $(SIGNOFF_LOG) | cut -d' ' -f2 | sort -u | tr '\n' ' ')"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 signoff-lane: lane-abstract lane-gds

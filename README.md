@@ -147,6 +147,12 @@ pending `tool:` row). `scan-sim-cases`, `reset-sim-cases`,
 `measure-cases` and `drc-nested-macros-cases` run them on damaged inputs
 from `tests/cases/`, which must fail.
 
+`make signoff` places the top beside the lane's tree and routing, runs the
+lane's checks beside the top's flow and the project's top scripts beside the
+command's top run, and never runs the top's router and the command's top run
+together (they take up to 33 GB and about 19 GB). Each step's verdict is in
+`build/signoff/steps.log`.
+
 `make top-final` runs the top's ECO stage between routing and the final
 stage (`flow/top/eco.mk`). Round 1 swaps threshold flavours only, on the
 extracted wires (`flow/top/eco_vt.tcl` chooses, `flow/top/eco_vt_apply.tcl`
