@@ -12,6 +12,7 @@ LANE_ABSTRACT_LIB_SLOW = $(LANE_ABSTRACT_DIR)/bje_lane_slow.lib
 LANE_ABSTRACT_LIB_TYP = $(LANE_ABSTRACT_DIR)/bje_lane_typ.lib
 LANE_ABSTRACT_LIB_FAST = $(LANE_ABSTRACT_DIR)/bje_lane_fast.lib
 LANE_PLACED_ABSTRACT_DIR = $(LANE_WORK)/abstract_placed
+LANE_FLOORPLAN_ABSTRACT_DIR = $(LANE_WORK)/abstract_floorplan
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # to it. DFFHQx4 has no scan twin, which leaves the flops on DFFHQN.
@@ -33,6 +34,7 @@ LANE_ROUTE_INPUTS = $(LANE_STAMPS)/cts.hash flow/lane/route.mk $(wildcard flow/l
 LANE_FINAL_INPUTS = $(LANE_STAMPS)/route.hash flow/lane/route.mk
 LANE_ABSTRACT_INPUTS = $(LANE_STAMPS)/final.hash
 LANE_PLACED_ABSTRACT_INPUTS = $(LANE_STAMPS)/place.hash
+LANE_FLOORPLAN_ABSTRACT_INPUTS = $(LANE_STAMPS)/floorplan.hash flow/lane/floorplan_views.tcl
 LANE_FINAL_ODB = $(LANE_RESULTS)/6_final.odb
 LANE_GDS = $(LANE_RESULTS)/bje_lane.gds
 LANE_GDS_INPUTS = $(LANE_STAMPS)/final.hash flow/scripts/gds_prefix_vias.py
@@ -53,7 +55,7 @@ define lane_stage
 	fi
 endef
 
-.PHONY: lane-synth lane-gate lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-abstract lane-abstract-placed lane-check lane-report lane-gate-again
+.PHONY: lane-synth lane-floorplan lane-gate lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-abstract lane-abstract-placed lane-abstract-floorplan lane-check lane-report lane-gate-again
 
 lane-synth:
 	$(call lane_stage,synth,$(LANE_SYNTH_INPUTS),$(LANE_RESULTS)/1_synth.odb,\
@@ -61,10 +63,14 @@ lane-synth:
 	  cp $(LANE_REPORTS)/synth_stat.txt $(LANE_WORK)/synth_stat_$(LANE_VARIANT).txt && \
 	  { [ -f $(LANE_WORK)/first_synth_stat_$(LANE_VARIANT).txt ] || cp $(LANE_REPORTS)/synth_stat.txt $(LANE_WORK)/first_synth_stat_$(LANE_VARIANT).txt; })
 
+lane-floorplan: lane-synth
+	$(call lane_stage,floorplan,$(LANE_PLACE_INPUTS),$(LANE_RESULTS)/2_floorplan.odb,\
+	  $(LANE_ORFS) do-floorplan)
+
 # through global placement, where the gate runs in the flow's own session
-lane-gate: lane-synth
+lane-gate: lane-floorplan
 	$(call lane_stage,gate,$(LANE_PLACE_INPUTS),$(LANE_RESULTS)/3_3_place_gp.odb,\
-	  $(LANE_ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	  $(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 lane-place: lane-gate
 	$(call lane_stage,place,$(LANE_PLACE_INPUTS),$(LANE_PLACED_ODB),\
@@ -125,6 +131,14 @@ lane-abstract-placed: lane-place
 	    cp $(LANE_RESULTS)/bje_lane_$$corner.lib $(LANE_PLACED_ABSTRACT_DIR)/ || exit 1; \
 	  done && \
 	  cp $(LANE_RESULTS)/bje_lane.lef $(LANE_PLACED_ABSTRACT_DIR)/)
+
+# The top's synthesis reads the lane's Liberty for its pins alone, so it
+# takes them from the floorplan while the lane is placed.
+lane-abstract-floorplan: lane-floorplan
+	$(call lane_stage,abstract_floorplan,$(LANE_FLOORPLAN_ABSTRACT_INPUTS),$(LANE_FLOORPLAN_ABSTRACT_DIR)/bje_lane.lef,\
+	  mkdir -p $(LANE_FLOORPLAN_ABSTRACT_DIR) && \
+	  $(LANE_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/lane/floorplan_views.tcl) RUN_LOG_NAME_STEM=floorplan_views \
+	    CORNERS=slow VIEWS_DIR=$(abspath $(LANE_FLOORPLAN_ABSTRACT_DIR)))
 
 LANE_CHECK_ODB ?= $(LANE_PLACED_ODB)
 

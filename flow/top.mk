@@ -17,6 +17,11 @@ TOP_LANE_LEF ?= $(LANE_PLACED_ABSTRACT_DIR)/bje_lane.lef
 TOP_LANE_LIB_SLOW ?= $(LANE_PLACED_ABSTRACT_DIR)/bje_lane_slow.lib
 TOP_LANE_LIB_FAST ?= $(LANE_PLACED_ABSTRACT_DIR)/bje_lane_fast.lib
 TOP_ROUTED_LANE_LIBS = TOP_LANE_LIB_SLOW=$(abspath $(LANE_ABSTRACT_LIB_SLOW)) TOP_LANE_LIB_FAST=$(abspath $(LANE_ABSTRACT_LIB_FAST))
+# Yosys reads the lane's Liberty as a black box, for its pins alone, so the
+# netlist is written against the lane's floorplan views while the lane is
+# placed. It is the same byte for byte as against the placed lane's views.
+TOP_NETLIST_LANE_LEF ?= $(LANE_FLOORPLAN_ABSTRACT_DIR)/bje_lane.lef
+TOP_NETLIST_LANE_LIB ?= $(LANE_FLOORPLAN_ABSTRACT_DIR)/bje_lane_slow.lib
 
 # the platform sets DONT_USE_CELLS with '=', so only the command line can extend it
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -26,11 +31,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' \
 	TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
 
+TOP_NETLIST_ORFS = $(TOP_ORFS) TOP_LANE_LEF=$(TOP_NETLIST_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_NETLIST_LANE_LIB)
+
 # the tree, routing and final stages take eight threads
 TOP_LATE_CORES := 8
 TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk NUM_CORES=$(TOP_LATE_CORES) $(TOP_ROUTED_LANE_LIBS) \
 	TOP_LANE_GDS=$(abspath $(LANE_GDS))
 
+TOP_NETLIST_INPUTS = $(TOP_VERILOG_FILES) $(TOP_NETLIST_LANE_LIB) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
 TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_LANE_LIB_SLOW) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
 TOP_PLACE_HOOKS = bumps.tcl detail_place.tcl gate.tcl global_place.tcl lanes.tcl layer_rc.tcl paths.tcl pdn.tcl \
 	pins.tcl plan.tcl ring_chain.tcl route.tcl route_registers.tcl rtl_files.tcl
@@ -47,8 +55,9 @@ TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_GDS) flow/top/route.mk flow/top/ro
 	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
-.PHONY: top-synth top-gate top-place top-cts top-grt top-route top-eco top-eco-cases top-eco-case-hold top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
+.PHONY: top-netlist top-synth top-gate top-place top-cts top-grt top-route top-eco top-eco-cases top-eco-case-hold top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
 
+top-netlist: $(TOP_FLOW)/netlist.done
 top-synth: $(TOP_FLOW)/synth.done
 top-gate: $(TOP_FLOW)/global.done
 top-place: $(TOP_FLOW)/place.done
@@ -67,6 +76,10 @@ define top_summary
 	@new=$@.new.$$$$; { echo '$(1)'; sha256sum $(2); } > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
+
+$(TOP_FLOW)/netlist.sum: FORCE
+	@test -n '$(TOP_VERILOG_FILES)' || { echo '$@: no sources for bje_top'; exit 1; }
+	$(call top_summary,$(TOP_DONT_USE) $(TOP_VERILOG_FILES),$(TOP_NETLIST_INPUTS))
 
 $(TOP_FLOW)/synth.sum: FORCE
 	@test -n '$(TOP_VERILOG_FILES)' || { echo '$@: no sources for bje_top'; exit 1; }
@@ -93,9 +106,16 @@ $(TOP_FLOW)/final.sum: FORCE | lane-gds $(TOP_FLOW)/eco.done
 $(TOP_FLOW)/check.sum: FORCE
 	$(call top_summary,check,$(TOP_CHECK_INPUTS))
 
+$(TOP_FLOW)/netlist.done: $(TOP_FLOW)/netlist.sum
+	$(TOP_NETLIST_ORFS) clean_synth
+	$(TOP_NETLIST_ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# the netlist again if its own inputs changed, then the database on the
+# placed lane's views
 $(TOP_FLOW)/synth.done: $(TOP_FLOW)/synth.sum
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+	$(MAKE) --no-print-directory $(TOP_FLOW)/netlist.done
+	$(TOP_ORFS) do-1_synth
 	touch $@
 
 # floorplan and global placement, which ends in the gate
