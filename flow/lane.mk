@@ -28,6 +28,7 @@ LANE_SYNTH_INPUTS = $(LANE_RTL) flow/lane/config.mk flow/lane/rtl_files.tcl flow
 LANE_PLACE_INPUTS = $(LANE_STAMPS)/synth.hash flow/lane/config.mk flow/sdc/bje_lane.sdc \
   $(addprefix flow/lane/,floorplan.tcl pins.tcl macros.tcl pdn.tcl post_floorplan.tcl post_global_place.tcl rtl_files.tcl) \
   $(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl place_gate.tcl)
+LANE_REPORT_INPUTS = $(LANE_STAMPS)/place.hash flow/scripts/report_place.tcl flow/sdc/bje_lane_func.sdc
 LANE_CTS_INPUTS = $(LANE_STAMPS)/place.hash flow/lane/route.mk flow/lane/pre_cts.tcl flow/lane/post_cts.tcl \
   flow/scripts/macro_clocks.tcl
 LANE_ROUTE_INPUTS = $(LANE_STAMPS)/cts.hash flow/lane/route.mk $(wildcard flow/lane/*_route.tcl)
@@ -74,19 +75,20 @@ lane-gate: lane-floorplan
 
 lane-place: lane-gate
 	$(call lane_stage,place,$(LANE_PLACE_INPUTS),$(LANE_PLACED_ODB),\
-	  $(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	  $(MAKE) --no-print-directory lane-report)
+	  $(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-lane-report:
-	@mkdir -p $(LANE_WORK)/timing
-	for stage in 3_3_place_gp 3_5_place_dp; do \
-	  $(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=report_$$stage \
-	    CORNERS=slow REPORT_ODB=$$stage.odb REPORT_SDC=$(abspath flow/sdc/bje_lane_func.sdc) \
-	    > $(LANE_WORK)/timing/$(LANE_VARIANT)_$$stage.txt 2>&1 || exit 1; \
-	done
+# timing of the placed lane, reported beside its views
+lane-report: lane-place
+	$(call lane_stage,report,$(LANE_REPORT_INPUTS),$(LANE_WORK)/timing/$(LANE_VARIANT)_3_5_place_dp.txt,\
+	  mkdir -p $(LANE_WORK)/timing && \
+	  for stage in 3_3_place_gp 3_5_place_dp; do \
+	    $(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=report_$$stage \
+	      CORNERS=slow REPORT_ODB=$$stage.odb REPORT_SDC=$(abspath flow/sdc/bje_lane_func.sdc) \
+	      > $(LANE_WORK)/timing/$(LANE_VARIANT)_$$stage.txt 2>&1 || exit 1; \
+	  done)
 
 # clock tree, with timing repaired in the hook against the tree's arrivals
-lane-cts: lane-place
+lane-cts: lane-place lane-report
 	$(call lane_stage,cts,$(LANE_CTS_INPUTS),$(LANE_RESULTS)/4_cts.odb,\
 	  $(LANE_LATE_ORFS) do-cts)
 
@@ -140,10 +142,13 @@ lane-abstract-floorplan: lane-floorplan
 	  $(LANE_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/lane/floorplan_views.tcl) RUN_LOG_NAME_STEM=floorplan_views \
 	    CORNERS=slow VIEWS_DIR=$(abspath $(LANE_FLOORPLAN_ABSTRACT_DIR)))
 
+# The checks and reports only read a database, and their findings do not
+# depend on the thread count, so they may run on fewer threads.
+LANE_CHECK_CORES ?= $(LANE_CORES)
 LANE_CHECK_ODB ?= $(LANE_PLACED_ODB)
 
 lane-check: lane-place
-	$(LANE_ORFS) run RUN_SCRIPT=$(abspath scripts/check_lane_floorplan.tcl) RUN_LOG_NAME_STEM=check_lane_floorplan \
+	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath scripts/check_lane_floorplan.tcl) RUN_LOG_NAME_STEM=check_lane_floorplan \
 	  CHECK_ODB=$(abspath $(LANE_CHECK_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(LANE_RESULTS)/2_1_floorplan.odb)
 
 # the gate again on a placed database, for a changed SDC or a damaged copy
@@ -151,7 +156,7 @@ LANE_GATE_ODB ?= $(LANE_RESULTS)/3_3_place_gp.odb
 LANE_GATE_SDC ?= flow/sdc/bje_lane.sdc
 
 lane-gate-again:
-	$(LANE_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/place_gate.tcl) RUN_LOG_NAME_STEM=place_gate \
+	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath flow/scripts/place_gate.tcl) RUN_LOG_NAME_STEM=place_gate \
 	  GATE_ODB=$(abspath $(LANE_GATE_ODB)) GATE_SDC=$(abspath $(LANE_GATE_SDC))
 
 # damaged copies of the placed lane from tests/cases
