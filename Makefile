@@ -37,11 +37,38 @@ top-early: top-place
 
 early: lane-early top-early
 
-# the gate and the floorplan check must reject damaged inputs
-lane-gate-cases: lane-place lane-case-mirrored_east_bank
-	! $(MAKE) --no-print-directory lane-gate-again LANE_GATE_SDC=tests/cases/lane_unmatched_port.sdc
-	! $(MAKE) --no-print-directory lane-gate-again LANE_GATE_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb
-	! $(MAKE) --no-print-directory lane-check LANE_CHECK_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb
+# A run on a damaged input must fail, and its log must hold every finding
+# listed for it.
+# $(1) make goal and settings, $(2) log, $(3) file of findings, one a line
+define rejects
+	@mkdir -p $(dir $(strip $(2)))
+	@if $(MAKE) --no-print-directory $(1) > $(strip $(2)) 2>&1; then echo "$(strip $(2)): accepted, but it must fail"; exit 1; fi
+	@while IFS= read -r finding; do \
+	  grep -Fq -- "$$finding" $(2) || { echo "$(strip $(2)): failed without the finding '$$finding'"; exit 1; }; \
+	done < $(3)
+	@echo "$(strip $(2)): rejected with the findings of $(strip $(3))"
+endef
+
+# the gate and the floorplan check must reject damaged inputs, side by side,
+# one thread each
+LANE_REJECTS := gate_unmatched_port gate_mirrored_east_bank check_mirrored_east_bank
+LANE_CASE_JOBS ?= 3
+.PHONY: $(addprefix lane-reject-,$(LANE_REJECTS))
+
+lane-gate-cases: lane-place
+	$(MAKE) --no-print-directory -j $(LANE_CASE_JOBS) --output-sync=target $(addprefix lane-reject-,$(LANE_REJECTS))
+
+lane-reject-gate_unmatched_port: lane-place
+	$(call rejects,lane-gate-again LANE_GATE_SDC=tests/cases/lane_unmatched_port.sdc LANE_GATE_LOG=gate_unmatched_port LANE_CHECK_CORES=1,\
+	  $(LANE_WORK)/cases/gate_unmatched_port.log,tests/cases/findings/lane_gate_unmatched_port.txt)
+
+lane-reject-gate_mirrored_east_bank: lane-case-mirrored_east_bank
+	$(call rejects,lane-gate-again LANE_GATE_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb LANE_GATE_LOG=gate_mirrored_east_bank LANE_CHECK_CORES=1,\
+	  $(LANE_WORK)/cases/gate_mirrored_east_bank.log,tests/cases/findings/lane_gate_mirrored_east_bank.txt)
+
+lane-reject-check_mirrored_east_bank: lane-case-mirrored_east_bank
+	$(call rejects,lane-check LANE_CHECK_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb LANE_CHECK_LOG=check_mirrored_east_bank LANE_CHECK_CORES=1,\
+	  $(LANE_WORK)/cases/check_mirrored_east_bank.log,tests/cases/findings/lane_check_mirrored_east_bank.txt)
 
 # The whole sign-off: both levels to GDS, the command at each level, then
 # the project's own scripts. Every part runs, and the target fails if any

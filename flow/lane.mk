@@ -146,17 +146,19 @@ lane-abstract-floorplan: lane-floorplan
 # depend on the thread count, so they may run on fewer threads.
 LANE_CHECK_CORES ?= $(LANE_CORES)
 LANE_CHECK_ODB ?= $(LANE_PLACED_ODB)
+LANE_CHECK_LOG ?= check_lane_floorplan
 
 lane-check: lane-place
-	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath scripts/check_lane_floorplan.tcl) RUN_LOG_NAME_STEM=check_lane_floorplan \
+	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath scripts/check_lane_floorplan.tcl) RUN_LOG_NAME_STEM=$(LANE_CHECK_LOG) \
 	  CHECK_ODB=$(abspath $(LANE_CHECK_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(LANE_RESULTS)/2_1_floorplan.odb)
 
 # the gate again on a placed database, for a changed SDC or a damaged copy
 LANE_GATE_ODB ?= $(LANE_RESULTS)/3_3_place_gp.odb
 LANE_GATE_SDC ?= flow/sdc/bje_lane.sdc
+LANE_GATE_LOG ?= place_gate
 
 lane-gate-again:
-	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath flow/scripts/place_gate.tcl) RUN_LOG_NAME_STEM=place_gate \
+	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath flow/scripts/place_gate.tcl) RUN_LOG_NAME_STEM=$(LANE_GATE_LOG) \
 	  GATE_ODB=$(abspath $(LANE_GATE_ODB)) GATE_SDC=$(abspath $(LANE_GATE_SDC))
 
 # damaged copies of the placed lane from tests/cases

@@ -172,8 +172,12 @@ top-merge-cases: $(TOP_FLOW)/final.done
 	! klayout -zz -rd merged=$(TOP_RESULTS)/6_final.gds -rd block=$(TOP_FLOW)/cases/lane_vias_unprefixed.gds \
 		-r flow/scripts/gds_merge_check.py
 
+# The checks only read a database, and their findings do not depend on the
+# thread count, so they may run on fewer threads.
+TOP_CHECK_CORES ?= $(TOP_CORES)
+
 $(TOP_FLOW)/check.done: $(TOP_FLOW)/check.sum $(TOP_FLOW)/place.done
-	$(TOP_ORFS) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
+	$(TOP_ORFS) NUM_CORES=$(TOP_CHECK_CORES) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_top_floorplan \
 		CHECK_ODB=$(TOP_PLACED_ODB)
 	touch $@
 
@@ -187,16 +191,18 @@ FORCE:
 # the gate again on a placed database, for another SDC or a damaged copy
 TOP_GATE_ODB ?= $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_GATE_SDC ?= flow/sdc/bje_top.sdc
+TOP_GATE_LOG ?= gate_again
 
 top-gate-again:
-	$(TOP_ORFS) run RUN_SCRIPT=flow/top/gate.tcl RUN_LOG_NAME_STEM=gate_again \
+	$(TOP_ORFS) NUM_CORES=$(TOP_CHECK_CORES) run RUN_SCRIPT=flow/top/gate.tcl RUN_LOG_NAME_STEM=$(TOP_GATE_LOG) \
 		GATE_ODB=$(TOP_GATE_ODB) TOP_SDC=$(TOP_GATE_SDC)
 
 # the floorplan check again, on any database
 TOP_CHECK_ODB ?= $(TOP_PLACED_ODB)
+TOP_CHECK_LOG ?= check_again
 
 top-check-again:
-	$(TOP_ORFS) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=check_again \
+	$(TOP_ORFS) NUM_CORES=$(TOP_CHECK_CORES) run RUN_SCRIPT=scripts/check_top_floorplan.tcl RUN_LOG_NAME_STEM=$(TOP_CHECK_LOG) \
 		CHECK_ODB=$(TOP_CHECK_ODB)
 
 # damaged copies of the placed top from tests/cases
@@ -249,9 +255,21 @@ top-eco-case-hold: $(TOP_FLOW)/eco.done
 	fi
 	grep -h "ERROR FLW-0601" $(TOP_ECO_HOLD_CASE).log
 
-# the gate and the floorplan check must reject the damaged inputs
-top-check-cases: $(TOP_FLOW)/place.done top-case-floorplan_damaged top-case-storage_astray top-case-band_astray
-	! $(MAKE) --no-print-directory top-gate-again TOP_GATE_SDC=tests/cases/top_unmatched_port.sdc
-	! $(MAKE) --no-print-directory top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/floorplan_damaged.odb
-	! $(MAKE) --no-print-directory top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/storage_astray.odb
-	! $(MAKE) --no-print-directory top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/band_astray.odb
+# the gate and the floorplan check must reject the damaged inputs, side by
+# side, one thread each
+TOP_GATE_CASES := unmatched_port
+TOP_CHECK_CASES := floorplan_damaged storage_astray band_astray
+TOP_REJECTS := $(addprefix top-reject-gate_,$(TOP_GATE_CASES)) $(addprefix top-reject-check_,$(TOP_CHECK_CASES))
+TOP_CASE_JOBS ?= 4
+.PHONY: $(TOP_REJECTS)
+
+top-check-cases: $(TOP_FLOW)/place.done
+	$(MAKE) --no-print-directory -j $(TOP_CASE_JOBS) --output-sync=target $(TOP_REJECTS)
+
+$(addprefix top-reject-gate_,$(TOP_GATE_CASES)): top-reject-gate_%: $(TOP_FLOW)/place.done
+	$(call rejects,top-gate-again TOP_GATE_SDC=tests/cases/top_$*.sdc TOP_GATE_LOG=gate_$* TOP_CHECK_CORES=1,\
+	  $(TOP_FLOW)/cases/gate_$*.log,tests/cases/findings/top_gate_$*.txt)
+
+$(addprefix top-reject-check_,$(TOP_CHECK_CASES)): top-reject-check_%: top-case-%
+	$(call rejects,top-check-again TOP_CHECK_ODB=$(TOP_FLOW)/cases/$*.odb TOP_CHECK_LOG=check_$* TOP_CHECK_CORES=1,\
+	  $(TOP_FLOW)/cases/check_$*.log,tests/cases/findings/top_check_$*.txt)
