@@ -174,8 +174,13 @@ integration, not a sign-off verdict.
 
 `bash .ci/run` is the test command: the bench, coverage and mutants at both
 levels, the lane through placement with its gate and floorplan check (each
-also run on a damaged input, which must fail), the top placed against the
-placed lane's views, and `signoff run --early` at both levels.
+also run on a damaged input, which must fail with the findings listed in
+`tests/cases/findings/`), the top placed against the placed lane's views,
+and `signoff run --early` at both levels. The top's netlist is written
+against the lane's floorplan views while the lane is placed; Yosys reads the
+lane's Liberty for its pins alone. `CI_CORES` (12 by default) bounds its
+threads: the flow takes four, the work beside it one, and the source checks
+the rest; once the top is placed, its checks share them all.
 
 `build/` is meant to be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
