@@ -180,7 +180,8 @@ and `signoff run --early` at both levels. The top's netlist is written
 against the lane's floorplan views while the lane is placed; Yosys reads the
 lane's Liberty for its pins alone. `CI_CORES` (12 by default) bounds its
 threads: the flow takes four, the work beside it one, and the source checks
-the rest; once the top is placed, its checks share them all.
+the rest; once the top is placed, its checks take what the source checks
+leave.
 
 `build/` is meant to be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
