@@ -3,9 +3,9 @@ TOP_RESULTS := $(TOP_FLOW)/results/asap7/bje_top/base
 TOP_LOGS := $(TOP_FLOW)/logs/asap7/bje_top/base
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
-# Global placement does not repeat even at four threads (two runs from one
-# database left 32,470 cells apart), so no other count can be shown to place
-# alike. Resize and detailed placement place alike at eight, but no sooner.
+# Global placement gives the same database at one and four threads, and
+# resize and detailed placement at four and eight; more threads are no
+# sooner on this die.
 TOP_CORES := 4
 
 # inputs, which a bring-up run can replace on the command line

@@ -248,7 +248,16 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    set front [lsort -unique $next]
+    # in database order, since a handle's text is its address, which
+    # changes from run to run
+    set by_id {}
+    foreach net $next {
+      dict set by_id [$net getId] $net
+    }
+    set front {}
+    foreach id [lsort -integer [dict keys $by_id]] {
+      lappend front [dict get $by_id $id]
+    }
   }
 }
 set column_gates {}
