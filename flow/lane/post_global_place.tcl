@@ -21,7 +21,7 @@ foreach {port index} $::env(SCAN_CHAINS) {
   set pin_box [[lindex [$out_term getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + round(1.08 * [$block getDbUnitsPerMicron])}]
   $buffer setPlacementStatus PLACED
-  puts "scan chain $index: buffer $buffer_master before [$out_term getName]"
+  puts "scan chain $index: buffer [$buffer_master getName] before [$out_term getName]"
 }
 global_connect
 
