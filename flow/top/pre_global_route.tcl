@@ -27,3 +27,15 @@ proc repair_timing_helper {args} {
   log_cmd repair_timing -setup {*}$margins -repair_tns 100 -skip_buffer_removal {*}$args -verbose
   log_cmd repair_timing -hold {*}$margins -max_passes $::hold_repair_passes {*}$args -verbose
 }
+
+# Long nets are split into segments of at most REPAIR_MAX_WIRE_LENGTH um.
+# The estimate here has no coupling, and the nets along the south strip,
+# where every wire from the hub to lanes 3 to 7 runs side by side, read up
+# to 37% more capacitance once extracted (run top-route-8). Each slew miss
+# after routing was on such a net, 140 to 150 um from a BUFx3 or INVx3.
+proc repair_design_helper {} {
+  set arguments [list -verbose -max_wire_length $::env(REPAIR_MAX_WIRE_LENGTH)]
+  append_env_var arguments CAP_MARGIN -cap_margin 1
+  append_env_var arguments SLEW_MARGIN -slew_margin 1
+  log_cmd repair_design {*}$arguments
+}

@@ -21,6 +21,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # 28 GB (run top-eco-3).
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 30
+# longest wire between buffers, in um (pre_global_route.tcl)
+export REPAIR_MAX_WIRE_LENGTH = 120
 
 # detailed routing
 # The first placement's routing took 2 h 45 min to its ninth iteration and
