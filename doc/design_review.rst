@@ -389,10 +389,30 @@ the design as built.
        register clocked 118 ps after lane 7's route registers; both are
        causes for the next rebuild. The whole sign-off of the ECO'd top
        (run top-signoff-8) passes slack (setup +8.7 ps at SS, hold +4.0
-       ps at FF) and slew (worst 0.304 ns). Closed at sign-off; the two
-       causes stay open.
+       ps at FF) and slew (worst 0.304 ns). Global route's design repair
+       now splits every wire over 120 um, so no strip net is long enough
+       for its coupling to break the slew limit (run top-route-9: 1,093
+       buffers on 963 nets; after routing no slew pin over, least slew
+       slack +55.6 ps, and the ECO's second round is not needed). The
+       setup estimate at global route is still short of the extraction,
+       by 48 ps on the merge's select (-27.7 ps before the threshold
+       swaps, +15.2 ps after 12 of them), and the reset still comes from
+       one register; both stay open.
      - Runs top-route-7, top-eco-3, top-route-8, top-signoff-7, top-eco-4,
-       top-eco-5, top-signoff-8.
+       top-eco-5, top-signoff-8, top-route-9, top-signoff-10.
+   * - 28
+     - The top's global placement gave another database on every run from
+       the same input, at one thread as at four (two runs: 59,706 and
+       59,784 instances, 32,651 cells at other places), so no run of the
+       top could be repeated and a release build could not be compared
+       with the recorded runs.
+     - moderate
+     - The beat-column hook sorted each front of its search by the text of
+       odb handles, which is a memory address. It now orders them by
+       database id. Four runs from one database, at one and four threads,
+       give the same database. Two builds of the lane from one commit gave
+       the same databases through the clock tree.
+     - Run top-place-15.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

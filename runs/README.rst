@@ -416,3 +416,27 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router and LVS clean; no slew pin over; deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs
      - 150,928 with the lanes
+   * - top-place-15
+     - global placement of the top, four runs from one database after the beat-column hook was made to order by database id; the same database at one and four threads (two runs before the fix differed in 32,651 cells)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - not read
+   * - top-route-9
+     - GDS (from the tree of top-route-8; global route's repair splits wires over 120 um: 1,093 buffers on 963 nets); ECO round 1 swapped 12 cells, round 2 not needed (no slew pin)
+     - +15.15 (extracted, after the swaps; -27.67 before them)
+     - 0
+     - -11.87 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations after 8 iterations (1 h 16 min); least slew slack +55.6 ps
+     - 151,140 with the lanes (65,742 instances)
+   * - top-signoff-9
+     - whole sign-off on top-route-9 in the trial's own build, which held no run of the lane: SIGNOFF FAIL on levels alone (no lane run beside it), drc open on the M4.W.3 tool row, 27 checks pass; its power figure leaves out the lanes
+     - +15.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - router and LVS clean; no slew pin over; deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
+     - 151,140 with the lanes

@@ -45,3 +45,11 @@ one thread and two at four, give the same database (md5 ``ac5fdad1``,
 Earlier runs at four threads on free cores took 363 to 373 s, so the
 threads buy little here. The fix changes the top's placement against every
 earlier build; top-route-9 is still on the placement of top-route-7.
+
+The lane was checked the same way: two builds from commit ``08e777f``,
+side by side at the lane's four threads, gave byte-identical databases at
+every stage from synthesis through the clock tree (``3_place.odb`` sha256
+``832b2c0e``, ``4_cts.odb`` ``c0cf494e``), equal to those of the build
+in use. Their logs differed in one line only, where the scan port buffer
+was logged by its handle; it is now logged by its master's name. Routing
+was not repeated.
