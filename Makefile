@@ -84,7 +84,7 @@ SIGNOFF_STEPS = $(SIGNOFF_LANE_STEPS) $(SIGNOFF_TOP_STEPS) $(SIGNOFF_OWN_STEPS)
 SIGNOFF_LOG := $(BUILD)/signoff/steps.log
 # cores of the command at each level while other work runs beside it
 SIGNOFF_LANE_CORES := 5
-SIGNOFF_TOP_CORES := 10
+SIGNOFF_TOP_CORES := 12
 
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_LOG)); rm -f $(SIGNOFF_LOG); \

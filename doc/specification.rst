@@ -36,28 +36,26 @@ the Interface document. Constants are in the package ``bje_pkg``.
      - ``bje_top``
      - 1
      - 42,961
-     - 50,301
+     - 51,104
      - none
    * - Block
      -
      -
      - 160,281
-     - 185,917
+     - 186,720
      - 80
 
 The synthesis figures are the first syntheses of each level, the lane with
 ``ROWS_PER_CYCLE`` at its largest value of 4 (run lane-place-1) and the top
 with the lanes as blocks (run top-place-4). The placed figures count every
 logic cell of the final databases, buffers and hold cells included, but no
-tap, filler or decoupling cell (runs lane-route-4 and top-eco-5, the top
-of top-route-8 with the ECO stage's two buffers, as the sign-off runs
-lane-signoff-5 and top-signoff-8 count them). The first
+tap, filler or decoupling cell (runs lane-route-4 and top-route-9). The first
 plan assumed 24,000 cells a lane and 16,000 at the top. The lane came out
 smaller because its comparator array is already at full width, and the top
 larger because of the eight result FIFOs in front of the merge. The ``size``
 check allows 1.5 times its settings of 48,000 cells a lane and 32,000 at the
 top, which are ceilings rather than sizes. The top's 44,027 cells at its last
-synthesis (run top-signoff-8) leave only about 8% below that ceiling, so an
+synthesis (run top-signoff-10) leave only about 8% below that ceiling, so an
 RTL change at the top must stay small.
 
 Block diagram

@@ -9,7 +9,7 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-eco-5](runs/top-eco-5.png)
+![bje_top routed with its eight lanes, run top-route-9](runs/top-route-9.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
@@ -18,52 +18,52 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 The design is not signed off. The figures below come from the runs named
 with them: the lane's from the flow of commit `e6a5b39` (run lane-route-4,
-hold margin 16 ps); the top's from the flow and RTL of commit `02797a9`
-(run top-route-8, on the lane of lane-route-4) and the ECO stage of commit
-`93654c6` on that routed top (runs top-eco-4 and top-eco-5).
+hold margin 16 ps); the top's from the flow of commit `d1873ba` (run
+top-route-9, routed from the clock tree of top-route-8, whose RTL and
+placement are those of commit `02797a9`, on the lane of lane-route-4).
+Later commits change the top's placement hook so that placement repeats
+(run top-place-15), so a build from this checkout places the top afresh.
 
 - The lane gives SIGNOFF PASS (lane-signoff-5 on lane-route-4, the lane
-  inside top-route-8).
-- The top (top-route-8 after the ECO stage) routes clean. The whole
-  sign-off run top-signoff-8 passes every check but drc, whose one failing
-  rule is a pending `tool:` row (below), so its verdict is SIGNOFF OPEN.
-  Slack passes: setup +8.7 ps at SS, hold +4.0 ps at FF. Signal slew
-  passes. Routing, LVS, IR (1.68% VDD, 1.71% VSS), power, clocks, equivalence,
-  gate-level simulation, bench, coverage and mutants pass.
-- The ECO stage closed the last misses of top-route-8 (setup -11.8 ps on
-  8 endpoints, 3 slew pins) on the routed database without laying it
-  again: round 1 swapped 14 cells between the kit's threshold flavours,
-  which share outline and pin shapes, so no wire moved (top-eco-4, setup
-  +15.9 ps); round 2 gave the one pin that the swaps left over its slew
-  limit, at the end of a 148 um net along the south strip, a buffer and
-  routed its 4 nets with the rest kept (top-eco-5, setup +8.7 ps, 45
-  minutes of router). Their causes stay in the design and are the next
-  rebuild's (review row 27): the timing estimate before routing leaves out
-  the coupling between the strip's parallel wires, which extraction reads
-  up to 37% above the estimate (`scripts/measure/rc_compare.tcl`), and
-  the synchronous reset reaches lane 7's route registers from one
-  register clocked 118 ps after them.
-- DRC (in top-signoff-8, 794 of 3,969 windows) fails one rule only:
+  inside top-route-9).
+- The top (top-route-9) routes clean. The whole sign-off run
+  top-signoff-10 passes every check but drc, whose one failing rule is a
+  pending `tool:` row (below), so its verdict is SIGNOFF OPEN. Slack
+  passes: setup +15.2 ps at SS, hold +3.8 ps at FF. Signal slew passes
+  with 55.6 ps to spare. Routing, LVS, IR, power, clocks, equivalence,
+  gate-level simulation, bench, coverage, mutants and levels pass.
+- Global route's repair now splits every wire longer than 120 um, so no
+  net along the south strip is long enough for the coupling between its
+  parallel wires, which the estimate leaves out, to break the slew limit
+  after routing. The ECO stage then needed only its first round: 12 cells
+  swapped between the kit's threshold flavours, which share outline and
+  pin shapes, so no wire moved (setup from -27.7 to +15.2 ps extracted).
+  Its second round, which buffers a pin still over its slew limit and
+  lays the changed nets with the router, was needed on top-route-8 and
+  not here. The setup estimate at global route is still about 48 ps kinder
+  than the extraction on the merge's select (review row 27).
+- DRC (in top-signoff-10, 794 of 3,969 windows) fails one rule only:
   M4.W.3, 47,665 markers, every one on the lanes' grid vias over their
   SRAMs, whose kit cells are empty in the lane's GDS while the lane's own
   sign-off judges them as black boxes. That rule is pending as a `tool:`
   row; `make drc-nested-macros` stands in and passes (0 markers outside the SRAM footprints).
-- Open across the hierarchy (the project's own measures on top-eco-5):
-  flat setup -14.6 ps at SS in func, on `m_result_tready` into the merge's
-  result register (TNS -49.0 ps; -12.3 ps before the ECO). The port
-  budgets count from the register nearest the mean clock arrival: flat,
-  that mean takes in the lanes' registers, and the launch sits at 696.8
-  ps; in the sign-off's top, whose slack the ECO repaired, it is
-  `u_dispatch/upper_open[5]` at 624.1 ps, and the path meets. Flat hold
-  passes (+4.0 ps at FF) and shift passes. Skew across the hierarchy is
-  126.9 ps on `clk` and 247.9 ps on `ring_clk` at SS.
+- Open across the hierarchy (the project's own measures on top-route-9):
+  flat setup -3.6 ps at SS in func, on `m_result_tready` into the merge's
+  result register (one endpoint; -14.6 ps on top-eco-5). The port budgets
+  count from the mean clock arrival at the registers: flat, that mean
+  takes in the lanes' registers, and the launch sits at 696.3 ps, while
+  the merge's result register is clocked at 590.7 ps. Flat hold passes
+  (+4.1 ps at FF) and shift passes. Skew across the hierarchy is
+  119.8 ps on `clk` and 243.8 ps on `ring_clk` at SS.
 - `signoff/pending` lists every miss with its figure and run.
 - Release 1.0 has not been made: no whole `make signoff` run from a clean
-  checkout has been made, and the top is not signed off. Such a run takes
-  about seven hours on this machine (lane 1 h; top 3.5 h, with 1.3 h of
-  detailed routing and about 1 h for the ECO stage, whose second round
-  sweeps the whole die with the router; top sign-off with DRC about 2 h),
-  more than one working session.
+  checkout has been made, and the top is not signed off. `make signoff`
+  now runs independent parts side by side. From the stage times of
+  top-route-9 and top-signoff-10 such a run takes about 4 h 45 min on this
+  machine (lane 1 h with the top placed beside it; top from its tree to
+  the final stage 2 h 20 min; top sign-off SIGNOFF_TOP_MINUTES min at 12
+  cores with the project's scripts beside it), and about 55 minutes more
+  if the fresh placement needs the ECO's second round.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -71,11 +71,11 @@ hold margin 16 ps); the top's from the flow and RTL of commit `02797a9`
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Setup and hold slack, lane | not negative | setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4) | lane-signoff-5 |
-| Setup and hold slack, top | not negative | setup +8.7 ps SS (the reset into lane 7's route registers), hold +4.0 ps FF, in both modes; -11.8 ps on 8 endpoints before the ECO stage (top-signoff-7) | top-signoff-8 |
-| Flat timing of the hierarchy | not negative | func: setup -14.6 ps SS (`m_result_tready`, TNS -49.0 ps) (miss), +134.4 ps FF; hold +13.3 ps SS, +4.0 ps FF; shift passes at both corners | top-eco-5, `flat-timing` |
+| Setup and hold slack, top | not negative | setup +15.2 ps SS (the merge's skid register), hold +3.8 ps FF, in both modes; -27.7 ps extracted before the ECO's threshold swaps (top-route-9) | top-signoff-10 |
+| Flat timing of the hierarchy | not negative | func: setup -3.6 ps SS (`m_result_tready`, one endpoint) (miss), +129.2 ps FF; hold +13.8 ps SS, +4.1 ps FF; shift passes at both corners | top-route-9, `flat-timing` |
 | Skew within a lane | at most 80 ps | 47.2 ps at SS, 35.7 ps at FF | lane-route-4, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 126.9 ps SS (73.5 FF), `ring_clk` 247.9 ps SS (187.4 FF) (miss) | top-eco-5, `measure-top` |
-| Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-8 |
+| Skew across the hierarchy | at most 100 ps | `clk` 119.8 ps SS (71.7 FF), `ring_clk` 243.8 ps SS (183.4 FF) (miss) | top-route-9, `measure-top` |
+| Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-10 |
 | Signal slew | at most 320 ps | both levels pass; the top's worst 303.8 ps at SS; 358 ps on 3 south-strip pins before the ECO stage (top-signoff-7) | lane-signoff-5, top-signoff-8 |
 | Static IR drop, lane | at most 0.6% | 0.385% (maps `runs/lane-ir-*-2.png` from lane-signoff-3, before `-1`) | lane-signoff-5 |
 | Static IR drop, top | at most 1.8% | 1.68% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-8 |
@@ -83,8 +83,8 @@ hold margin 16 ps); the top's from the flow and RTL of commit `02797a9`
 | Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-8 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-4, top-eco-5) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (top-eco-5) | four-state reset simulation |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-4, top-route-9) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (top-route-9) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -93,16 +93,21 @@ release; the top's bench alone catches 19 of the lane's 20. SRAM figures rest
 on the kit's typical-only macro views and are estimates. The whole sign-off
 runs judge DRC on part of the die's 10 um windows, as the command does at
 this size. Known weaknesses besides the misses above: the top's timing
-repair works on estimated wires, and the long nets of the south strip,
-where every wire from the hub to lanes 3 to 7 runs side by side, read up
-to 37% more capacitance once extracted (top-route-8); the margins at
-global route do not cover that, and the last misses were mended after
-routing by the ECO stage rather than at that cause. The setup margin at
-sign-off is +8.7 ps and the hold margin at FF +4.0 ps; 14 cells of the
-top became SLVT in the ECO (the top's SLVT share is 21.3%, the
-hierarchy's 25.1%, against 35%). The synchronous reset reaches the eight
-route blocks from one register in the hub, clocked 118 ps after lane 7's
-route registers that it resets. The select's rank adders stand in the middle of the band under
+repair works on estimated wires, which leave out the coupling between the
+parallel wires of the south strip (up to 37% more capacitance once
+extracted, top-route-8). Splitting the long wires answers the slew misses
+this caused, but the setup estimate at global route was still 48 ps kinder
+than the extraction on the merge's select (top-route-9), and the last
+setup misses were mended after routing by 12 threshold swaps rather than
+at that cause. The hold margin at FF is +3.8 ps at sign-off. The top's
+SLVT share is 20.9% and the hierarchy's 25.0%, against 35%. The
+synchronous reset reaches the eight route blocks from one register in the
+hub, clocked 118 ps after lane 7's route registers that it resets (+4.5 ps
+on top-route-9 after the first swaps). Every build from this checkout
+places the top afresh, since the placement hook now orders its work by
+database id (top-place-15); the routed top of top-route-9 keeps the
+placement of top-route-7, so a new build's figures will differ from the
+ones above. The select's rank adders stand in the middle of the band under
 the merge's storage (review row 24). The band's gates are held in their
 columns by a script that finds them by their reach to one bit's
 registers; a different synthesis could change which gates it holds. The
@@ -158,7 +163,8 @@ stage (`flow/top/eco.mk`). Round 1 swaps threshold flavours only, on the
 extracted wires (`flow/top/eco_vt.tcl` chooses, `flow/top/eco_vt_apply.tcl`
 swaps in a session of its own and checks that no cell moved and every net
 keeps its wires). Round 2 gives any pin still over its slew limit a buffer
-and routes only the changed nets. `make top-eco-cases` runs the stage's
+and routes only the changed nets; top-route-9 needed round 1 only.
+`make top-eco-cases` runs the stage's
 checks on bad swap lists, a net with its wires destroyed, bad slew reports
 and a bad hold figure from `tests/cases/`, which must fail.
 
