@@ -306,9 +306,9 @@ Measured figures
 ----------------
 
 The figures below come from the routed databases of runs lane-route-4
-(the lane) and top-eco-5 (the top: top-route-8, built on that lane, after
-the ECO stage's threshold swaps and two buffers), the whole sign-off runs
-lane-signoff-5 and top-signoff-8, and the project's own measures. The top
+(the lane) and top-route-9 (the top, routed on that lane, after the ECO
+stage's 12 threshold swaps), the whole sign-off runs lane-signoff-5 and
+top-signoff-10, and the project's own measures. The top
 routes clean and passes slack and slew at sign-off; it is not signed off
 (the DRC rule M4.W.3 is pending as a tool row, and the flat setup and the
 skew across the hierarchy miss; see the README).
@@ -331,34 +331,35 @@ and are estimates.
      - 35.7 ps
      - lane-route-4
    * - Skew across the block (``clk``), pin to every register
-     - 126.9 ps
-     - 73.5 ps
-     - top-eco-5
+     - 119.8 ps
+     - 71.7 ps
+     - top-route-9
    * - Skew across the block (``ring_clk``)
-     - 247.9 ps
-     - 187.4 ps
-     - top-eco-5
+     - 243.8 ps
+     - 183.4 ps
+     - top-route-9
    * - Worst setup and hold of the block, lanes as Liberty views
-     - setup +8.7 ps, ``core_rst_n`` into lane 7's route registers
-     - hold +4.0 ps
-     - top-signoff-8
+     - setup +15.2 ps, a lane FIFO's ready register into the merge's skid
+       register
+     - hold +3.8 ps
+     - top-signoff-10
    * - Worst setup, whole hierarchy flat (``func``)
-     - -14.6 ps, ``m_result_tready`` to ``u_merge``
-     - +134.4 ps
-     - top-eco-5
+     - -3.6 ps, ``m_result_tready`` to ``u_merge``
+     - +129.2 ps
+     - top-route-9
    * - Worst hold, whole hierarchy flat (``func``)
-     - +13.3 ps
-     - +4.0 ps
-     - top-eco-5
+     - +13.8 ps
+     - +4.1 ps
+     - top-route-9
 
 The skew across the block misses its 100 ps, so the chip must not rely on
 it when it balances its own registers against the block's ports. The
 block's Liberty view gives the insertion delay to each port register.
 
 Virus power is 64.9 mW a lane (lane-signoff-5) and about 547 mW for the
-block with each lane at its own figure (top-signoff-8). Static drop at that
-power is 0.385% inside a lane (lane-signoff-5) and 1.68% on VDD and 1.71%
-on VSS from the bumps to the lanes' pins (top-signoff-8), 2.1% in all, or
+block with each lane at its own figure (top-signoff-10). Static drop at that
+power is 0.385% inside a lane (lane-signoff-5) and 1.68% on VDD and 1.72%
+on VSS from the bumps to the lanes' pins (top-signoff-10), 2.1% in all, or
 2.6% at 1.25 times the virus power against the 3% of this budget.
 
 Deliverables

@@ -440,3 +440,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router and LVS clean; no slew pin over; deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
      - 151,140 with the lanes
+   * - top-signoff-10
+     - whole sign-off on top-route-9 (every check, lane-signoff-5 beside it for levels); SIGNOFF OPEN with only the M4.W.3 tool row open; slack, electrical, routing, LVS, IR, power and levels pass; 71 minutes at 12 cores
+     - +15.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - router and LVS clean; no slew pin over (worst 0.264 ns); deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
+     - 151,140 with the lanes

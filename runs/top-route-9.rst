@@ -99,3 +99,14 @@ to SL). So the repair at global route still works on a picture of the
 merge's select that is 48 ps too kind. The synchronous reset into lane 7's
 route registers is at +4.5 ps after the first ten swaps; it is no longer
 the worst path.
+
+Sign-off
+--------
+
+The whole sign-off run top-signoff-10 gives SIGNOFF OPEN with 28 checks
+passed and only the M4.W.3 tool row open: setup +15.2 ps at SS (the same
+skid path), hold +3.8 ps at FF (+4.0 ps on top-eco-5), worst slew 0.264 ns
+at SS against 0.32, IR 1.677% and 1.715%, 547.7 mW. The flat timing of the
+hierarchy misses at SS in func by 3.6 ps on ``m_result_tready``, one
+endpoint (-14.6 ps and TNS -49.0 ps on top-eco-5). The top's SLVT share is
+20.9% (21.3% on top-eco-5).

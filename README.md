@@ -61,7 +61,7 @@ Later commits change the top's placement hook so that placement repeats
   now runs independent parts side by side. From the stage times of
   top-route-9 and top-signoff-10 such a run takes about 4 h 45 min on this
   machine (lane 1 h with the top placed beside it; top from its tree to
-  the final stage 2 h 20 min; top sign-off SIGNOFF_TOP_MINUTES min at 12
+  the final stage 2 h 20 min; top sign-off about 75 minutes at 12
   cores with the project's scripts beside it), and about 55 minutes more
   if the fresh placement needs the ECO's second round.
 
@@ -76,11 +76,11 @@ Later commits change the top's placement hook so that placement repeats
 | Skew within a lane | at most 80 ps | 47.2 ps at SS, 35.7 ps at FF | lane-route-4, `measure-lane` |
 | Skew across the hierarchy | at most 100 ps | `clk` 119.8 ps SS (71.7 FF), `ring_clk` 243.8 ps SS (183.4 FF) (miss) | top-route-9, `measure-top` |
 | Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-10 |
-| Signal slew | at most 320 ps | both levels pass; the top's worst 303.8 ps at SS; 358 ps on 3 south-strip pins before the ECO stage (top-signoff-7) | lane-signoff-5, top-signoff-8 |
+| Signal slew | at most 320 ps | both levels pass; the top's worst 264.4 ps at SS (303.8 ps on top-eco-5, 358 ps on 3 south-strip pins of top-route-8 before its ECO stage) | lane-signoff-5, top-signoff-10 |
 | Static IR drop, lane | at most 0.6% | 0.385% (maps `runs/lane-ir-*-2.png` from lane-signoff-3, before `-1`) | lane-signoff-5 |
-| Static IR drop, top | at most 1.8% | 1.68% VDD, 1.71% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-8 |
-| Virus power | | lane 64.9 mW; top 547.3 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-8 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-8 |
+| Static IR drop, top | at most 1.8% | 1.677% VDD, 1.715% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-10 |
+| Virus power | | lane 64.9 mW; top 547.7 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-10 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-10 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
 | Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-4, top-route-9) | `scan-sim-lane`, `scan-sim-top` |
