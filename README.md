@@ -55,6 +55,10 @@ Later commits change the top's placement hook so that placement repeats
   the merge's result register is clocked at 590.7 ps. Flat hold passes
   (+4.1 ps at FF) and shift passes. Skew across the hierarchy is
   119.8 ps on `clk` and 243.8 ps on `ring_clk` at SS.
+- The test command's longest chain of steps (the lane to its placed views,
+  the top's placement, then its checks) is about 23 minutes at 12 cores,
+  from its step times at 6 cores, against an aim of 20 minutes; the top's
+  placement alone is about 15 minutes of it.
 - `signoff/pending` lists every miss with its figure and run.
 - Release 1.0 has not been made: no whole `make signoff` run from a clean
   checkout has been made, and the top is not signed off. `make signoff`
