@@ -448,3 +448,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router and LVS clean; no slew pin over (worst 0.264 ns); deck on 794 windows: M4.W.3 only, 47,665 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
      - 151,140 with the lanes
+   * - top-cts-1
+     - global route of a clock-structure trial (branch ``clock-balance``, commit ``e29d7fe``) on the release build's placement: lane pins at the lane's own insertion, far ``ring_clk`` registers on lane feeds, extracted clock wire values; spread with the lanes' registers 91.0 ps on ``clk`` and 33.1 ps on ``ring_clk`` estimated after the tree (128.6 and 308.3 ps with the flow before); not routed
+     - +20.3 (estimate at global route)
+     - 0
+     - no violation after repair (estimate)
+     - 0
+     - not routed; 2 slew pins on ``ring_rst_n`` at global route
+     - not read
