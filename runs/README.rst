@@ -454,5 +454,5 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - no violation after repair (estimate)
      - 0
-     - not routed; 2 slew pins on ``ring_rst_n`` at global route
+     - not routed; 2 slew pins on ``ring_rst_n`` at global route, none after the long-wire repair ran again on the legalized placement (commit ``02b49b8``)
      - not read

@@ -108,10 +108,15 @@ placement (27 min, 63 hold buffers, worst setup +20.9 ps estimated) has no
 pin over the limit: its chain for that net keeps a buffer at
 (154.7, 92.6) um on the hub's east edge, where the trial's repair put none.
 
+Global route again (commit ``02b49b8`` on the branch), with the long-wire
+repair run a second time on the legalized placement before the timing
+repair: it found the 2 slew violations and put 17 buffers on 15 nets. No
+pin over the slew limit, no overflow, worst setup +20.3 ps estimated, 178
+hold buffers, no hold violation (36 min).
+
 Not done
 --------
 
 - Detailed routing, extraction and the sign-off of the trial. Whether the
   routed arrivals follow the estimate is the open question; the release
   build's routed figures on the old flow are the comparison.
-- The slew misses on ``ring_rst_n`` at global route.
