@@ -11,10 +11,10 @@ SIGNOFF_CORES ?= 8
 -include flow/checks_measure.mk
 -include flow/checks_views.mk
 
-# the top is synthesized and placed against the placed lane's abstract,
-# its netlist written against the lane's floorplan
-$(TOP_FLOW)/synth.sum $(TOP_FLOW)/place.sum: | lane-abstract-placed
-$(TOP_FLOW)/netlist.sum: | lane-abstract-floorplan
+# the top is placed against the placed lane's abstract, its netlist and
+# floorplan written against the lane's floorplan abstract
+$(TOP_FLOW)/place.sum: | lane-abstract-placed
+$(TOP_FLOW)/netlist.sum $(TOP_FLOW)/floorplan.sum: | lane-abstract-floorplan
 
 .PHONY: all bench early lane-early top-early lane-gate-cases top-check-cases lock signoff signoff-lane signoff-top own-checks
 

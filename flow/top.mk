@@ -34,7 +34,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_VERILOG_FILES='$(TOP_VERILOG_FILES)' \
 	TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) TOP_LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
 
-TOP_NETLIST_ORFS = $(TOP_ORFS) TOP_LANE_LEF=$(TOP_NETLIST_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_NETLIST_LANE_LIB)
+TOP_NETLIST_ORFS = $(TOP_ORFS) TOP_LANE_LEF=$(TOP_NETLIST_LANE_LEF) TOP_LANE_LIB_SLOW=$(TOP_NETLIST_LANE_LIB) \
+	TOP_LANE_LIB_FAST=$(TOP_NETLIST_LANE_LIB)
 
 # the tree, routing and final stages take eight threads
 TOP_LATE_CORES := 8
@@ -42,9 +43,15 @@ TOP_LATE_ORFS = $(TOP_ORFS) DESIGN_CONFIG=flow/top/route.mk NUM_CORES=$(TOP_LATE
 	TOP_LANE_GDS=$(abspath $(LANE_GDS))
 
 TOP_NETLIST_INPUTS = $(TOP_VERILOG_FILES) $(TOP_NETLIST_LANE_LIB) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
-TOP_SYNTH_INPUTS = $(TOP_VERILOG_FILES) $(TOP_LANE_LIB_SLOW) flow/top/config.mk flow/top/rtl_files.tcl flow/sdc/bje_top.sdc
 TOP_PLACE_HOOKS = bumps.tcl detail_place.tcl gate.tcl global_place.tcl lanes.tcl layer_rc.tcl paths.tcl pdn.tcl \
 	pins.tcl plan.tcl ring_chain.tcl route.tcl route_registers.tcl rtl_files.tcl
+# The top's database up to its pin placement reads the lane's outline and
+# pins alone: against the lane's floorplan views it is the same byte for
+# byte as against the placed lane's (run top-place-16). So it is built
+# while the lane is placed, and global placement on reads the placed views.
+TOP_FLOORPLAN_INPUTS = $(TOP_VERILOG_FILES) $(TOP_NETLIST_LANE_LEF) $(TOP_NETLIST_LANE_LIB) flow/top/config.mk \
+	flow/sdc/bje_top.sdc $(addprefix flow/top/,$(TOP_PLACE_HOOKS)) \
+	$(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl)
 TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flow/top/config.mk \
 	flow/sdc/bje_top.sdc $(addprefix flow/top/,$(TOP_PLACE_HOOKS)) \
 	$(addprefix flow/scripts/,scan_domains.tcl scan_swap.tcl scan_stitch.tcl)
@@ -58,10 +65,10 @@ TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_GDS) flow/top/route.mk flow/top/ro
 	flow/top/final.mk flow/top/final_report.tcl flow/top/layer_rc.tcl
 TOP_CHECK_INPUTS = scripts/check_top_floorplan.tcl flow/top/route_registers.tcl flow/scripts/scan_domains.tcl flow/top/config.mk
 
-.PHONY: top-netlist top-synth top-gate top-place top-cts top-grt top-route top-eco top-eco-cases top-eco-case-hold top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
+.PHONY: top-netlist top-floorplan top-gate top-place top-cts top-grt top-route top-eco top-eco-cases top-eco-case-hold top-final top-check top-bumps top-gate-again top-check-again top-check-cases top-merge-cases FORCE
 
 top-netlist: $(TOP_FLOW)/netlist.done
-top-synth: $(TOP_FLOW)/synth.done
+top-floorplan: $(TOP_FLOW)/floorplan.done
 top-gate: $(TOP_FLOW)/global.done
 top-place: $(TOP_FLOW)/place.done
 top-check: $(TOP_FLOW)/check.done
@@ -84,10 +91,9 @@ $(TOP_FLOW)/netlist.sum: FORCE
 	@test -n '$(TOP_VERILOG_FILES)' || { echo '$@: no sources for bje_top'; exit 1; }
 	$(call top_summary,$(TOP_DONT_USE) $(TOP_VERILOG_FILES),$(TOP_NETLIST_INPUTS))
 
-$(TOP_FLOW)/synth.sum: FORCE
+$(TOP_FLOW)/floorplan.sum: FORCE
 	@test -n '$(TOP_VERILOG_FILES)' || { echo '$@: no sources for bje_top'; exit 1; }
-	@test -n '$(TOP_LANE_LIB_SLOW)' || { echo '$@: no lane Liberty'; exit 1; }
-	$(call top_summary,$(TOP_DONT_USE) $(TOP_VERILOG_FILES),$(TOP_SYNTH_INPUTS))
+	$(call top_summary,$(TOP_DONT_USE) $(TOP_VERILOG_FILES) $(TOP_NETLIST_LANE_LEF),$(TOP_FLOORPLAN_INPUTS))
 
 $(TOP_FLOW)/place.sum: FORCE
 	@test -n '$(TOP_LANE_LEF)' || { echo '$@: no lane LEF'; exit 1; }
@@ -114,17 +120,19 @@ $(TOP_FLOW)/netlist.done: $(TOP_FLOW)/netlist.sum
 	$(TOP_NETLIST_ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
-# the netlist again if its own inputs changed, then the database on the
-# placed lane's views
-$(TOP_FLOW)/synth.done: $(TOP_FLOW)/synth.sum
+# the netlist again if its own inputs changed, then the database, the
+# floorplan and the pin placement on the lane's floorplan views
+$(TOP_FLOW)/floorplan.done: $(TOP_FLOW)/floorplan.sum
 	$(MAKE) --no-print-directory $(TOP_FLOW)/netlist.done
-	$(TOP_ORFS) do-1_synth
+	$(TOP_NETLIST_ORFS) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop
 	touch $@
 
-# floorplan and global placement, which ends in the gate
-$(TOP_FLOW)/global.done: $(TOP_FLOW)/place.sum $(TOP_FLOW)/synth.done
-	$(TOP_ORFS) do-floorplan
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+# global placement on the placed lane's views, which ends in the gate; the
+# floorplan holds only if the two views share their LEF
+$(TOP_FLOW)/global.done: $(TOP_FLOW)/place.sum $(TOP_FLOW)/floorplan.done
+	@cmp -s $(TOP_LANE_LEF) $(TOP_NETLIST_LANE_LEF) || \
+	  { echo "$@: the lane's LEF $(TOP_LANE_LEF) differs from $(TOP_NETLIST_LANE_LEF), on which the top's floorplan was built"; exit 1; }
+	$(TOP_ORFS) do-3_3_place_gp
 	touch $@
 
 $(TOP_FLOW)/place.done: $(TOP_FLOW)/global.done
