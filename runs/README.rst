@@ -456,3 +456,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - not routed; 2 slew pins on ``ring_rst_n`` at global route, none after the long-wire repair ran again on the legalized placement (commit ``02b49b8``)
      - not read
+   * - top-place-16
+     - the top's database, floorplan and pin placement on the lane's floorplan views: the same databases byte for byte as on the placed views; a second build of the placed top equals the release build's (``3_place.odb`` sha256 ``00b47e17520e``)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - not read

@@ -186,9 +186,11 @@ integration, not a sign-off verdict.
 levels, the lane through placement with its gate and floorplan check (each
 also run on a damaged input, which must fail with the findings listed in
 `tests/cases/findings/`), the top placed against the placed lane's views,
-and `signoff run --early` at both levels. The top's netlist is written
-against the lane's floorplan views while the lane is placed; Yosys reads the
-lane's Liberty for its pins alone. `CI_CORES` (12 by default) bounds its
+and `signoff run --early` at both levels. The top's netlist, database,
+floorplan and pin placement are built against the lane's floorplan views
+while the lane is placed (the same databases byte for byte as against the
+placed views, run top-place-16); Yosys reads the lane's Liberty for its
+pins alone. `CI_CORES` (12 by default) bounds its
 threads: the flow takes four, the work beside it one, and the source checks
 the rest; once the top is placed, its checks take what the source checks
 leave.
