@@ -312,6 +312,11 @@ top-signoff-10, and the project's own measures. The top
 routes clean and passes slack and slew at sign-off; it is not signed off
 (the DRC rule M4.W.3 is pending as a tool row, and the flat setup and the
 skew across the hierarchy miss; see the README).
+The release 1.0 build (run release-1) placed the top afresh and routed it
+as top-route-10: its sign-off slack is +15.6 ps (setup, SS) and +5.2 ps
+(hold, FF), its skew across the hierarchy 115.3 ps on ``clk`` and
+337.8 ps on ``ring_clk`` at SS, its flat setup -2.0 ps at SS; the views
+and timing reports below were not written again from it.
 Figures that involve the SRAMs rest on the kit's typical-only macro views
 and are estimates.
 

@@ -464,3 +464,35 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not routed
      - not run
      - not read
+   * - lane-signoff-6
+     - whole sign-off of the lane in the release build (release-1), whose databases are lane-route-4's byte for byte; SIGNOFF PASS, 28 checks passed
+     - +71.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - router clean, deck clean, LVS clean
+     - 17,871 (die)
+   * - top-route-10
+     - GDS of the release build (release-1): the top placed afresh on the placement hook of top-place-15; clock tree, global route (no overflow, 1,158 buffers on 1,017 nets), detailed route, ECO round 1 (8 threshold swaps), round 2 not needed
+     - +15.59 (extracted, after the swaps; -10.53 before them)
+     - 0
+     - -9.36 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations after 7 iterations (1 h 36 min, 28.8 GB); least slew slack +45.2 ps
+     - 151,169 with the lanes
+   * - top-signoff-11
+     - whole sign-off on top-route-10 in the release build (release-1): 23 checks passed, none failed; routing, DRC, IR, exceptions, goals and levels had not reported when the run was stopped at 06:15: no verdict
+     - +15.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - LVS clean; no slew pin over (worst 0.275 ns); routing check and DRC not finished (DRC 184 of 794 windows)
+     - 151,169 with the lanes
+   * - release-1
+     - ``make signoff`` of commit ``ac30c50`` from a clean checkout: lane SIGNOFF PASS; top no verdict (its sign-off did not finish); measure-top (skew) and flat-timing-slow-func fail; release 1.0 not signed off
+     - +15.6 (top)
+     - 0
+     - +5.2 (top, FF)
+     - 0
+     - see top-signoff-11
+     - 151,169 with the lanes

@@ -9,86 +9,69 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-route-9](runs/top-route-9.png)
+![bje_top routed with its eight lanes, run top-route-10 (release 1.0)](runs/top-route-10.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The figures below come from the runs named
-with them: the lane's from the flow of commit `e6a5b39` (run lane-route-4,
-hold margin 16 ps); the top's from the flow of commit `d1873ba` (run
-top-route-9, routed from the clock tree of top-route-8, whose RTL and
-placement are those of commit `02797a9`, on the lane of lane-route-4).
-Later commits change the top's placement hook so that placement repeats
-(run top-place-15), so a build from this checkout places the top afresh.
+The design is not signed off. Release 1.0 was built once from a clean
+checkout of commit `ac30c50` with `make signoff` (run release-1, below);
+the figures come from that run unless another run is named. Its lane is
+byte for byte that of lane-route-4; its top was placed afresh
+(top-route-10).
 
-- The lane gives SIGNOFF PASS (lane-signoff-5 on lane-route-4, the lane
-  inside top-route-9).
-- The top (top-route-9) routes clean. The whole sign-off run
-  top-signoff-10 passes every check but drc, whose one failing rule is a
-  pending `tool:` row (below), so its verdict is SIGNOFF OPEN. Slack
-  passes: setup +15.2 ps at SS, hold +3.8 ps at FF. Signal slew passes
-  with 55.6 ps to spare. Routing, LVS, IR, power, clocks, equivalence,
-  gate-level simulation, bench, coverage, mutants and levels pass.
-- Global route's repair now splits every wire longer than 120 um, so no
-  net along the south strip is long enough for the coupling between its
-  parallel wires, which the estimate leaves out, to break the slew limit
-  after routing. The ECO stage then needed only its first round: 12 cells
-  swapped between the kit's threshold flavours, which share outline and
-  pin shapes, so no wire moved (setup from -27.7 to +15.2 ps extracted).
-  Its second round, which buffers a pin still over its slew limit and
-  lays the changed nets with the router, was needed on top-route-8 and
-  not here. The setup estimate at global route is still about 48 ps kinder
-  than the extraction on the merge's select (review row 27).
-- DRC (in top-signoff-10, 794 of 3,969 windows) fails one rule only:
-  M4.W.3, 47,665 markers, every one on the lanes' grid vias over their
-  SRAMs, whose kit cells are empty in the lane's GDS while the lane's own
-  sign-off judges them as black boxes. That rule is pending as a `tool:`
-  row; `make drc-nested-macros` stands in and passes (0 markers outside the SRAM footprints).
-- Open across the hierarchy (the project's own measures on top-route-9):
-  flat setup -3.6 ps at SS in func, on `m_result_tready` into the merge's
-  result register (one endpoint; -14.6 ps on top-eco-5). The port budgets
-  count from the mean clock arrival at the registers: flat, that mean
-  takes in the lanes' registers, and the launch sits at 696.3 ps, while
-  the merge's result register is clocked at 590.7 ps. Flat hold passes
-  (+4.1 ps at FF) and shift passes. Skew across the hierarchy is
-  119.8 ps on `clk` and 243.8 ps on `ring_clk` at SS.
-- The test command's longest chain of steps (the lane to its placed views,
-  the top's placement, then its checks) is about 23 minutes at 12 cores,
-  from its step times at 6 cores, against an aim of 20 minutes; the top's
-  placement alone is about 15 minutes of it.
+- The lane gives SIGNOFF PASS (lane-signoff-6, with the figures of
+  lane-signoff-5).
+- The top (top-route-10) routes clean: 0 router violations, no overflow,
+  ECO round 1 only (8 threshold swaps, setup -10.5 to +15.6 ps extracted),
+  least slew slack +45.2 ps. Its whole sign-off run
+  top-signoff-11 passed 23 checks (slack: setup +15.6 ps SS, hold +5.2 ps
+  FF; electrical: worst slew 274.8 ps; LVS, equivalence, gate-level
+  simulation, power, grid, bench, coverage and mutants among them) and did
+  not finish: it was stopped at 06:15 before routing, DRC, IR,
+  exceptions, goals and levels had reported (DRC at 184 of its 794
+  windows). On top-route-9 the same flow's sign-off (top-signoff-10) gave
+  SIGNOFF OPEN with only the M4.W.3 tool row open.
+- Open across the hierarchy (the project's own measures on top-route-10):
+  flat setup -2.0 ps at SS in func, on `m_result_tready` into the merge's
+  result register (one path; -3.6 ps on top-route-9): the port budget
+  counts from the mean clock arrival, which flat takes in the lanes'
+  registers (launch at 700.9 ps), while the merge's result register is
+  clocked at 594.3 ps. Skew across the hierarchy 115.3 ps on `clk` and
+  337.8 ps on `ring_clk` at SS (70.9 and 234.7 ps at FF). Flat timing at
+  FF and in shift passes; hold passes.
+- The clock structure that answers the skew (run top-cts-1, branch
+  `clock-balance`) gives, estimated after the tree on this placement, a
+  spread with the lanes' registers of 91.0 ps on `clk` and 33.1 ps on
+  `ring_clk`, against 128.6 and 308.3 ps for the flow of this release. It
+  is not yet routed, so it is not in `main`.
+- The test command's longest chain (the lane to its placed views, the
+  top's placement, then its checks) is about 21 minutes at 12 cores,
+  estimated from step times (run top-place-16), against an aim of 20.
 - `signoff/pending` lists every miss with its figure and run.
-- Release 1.0 has not been made: no whole `make signoff` run from a clean
-  checkout has been made, and the top is not signed off. `make signoff`
-  now runs independent parts side by side. From the stage times of
-  top-route-9 and top-signoff-10 such a run takes about 4 h 45 min on this
-  machine (lane 1 h with the top placed beside it; top from its tree to
-  the final stage 2 h 20 min; top sign-off about 75 minutes at 12
-  cores with the project's scripts beside it), and about 55 minutes more
-  if the fresh placement needs the ECO's second round.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload` |
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
-| Setup and hold slack, lane | not negative | setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4) | lane-signoff-5 |
-| Setup and hold slack, top | not negative | setup +15.2 ps SS (the merge's skid register), hold +3.8 ps FF, in both modes; -27.7 ps extracted before the ECO's threshold swaps (top-route-9) | top-signoff-10 |
-| Flat timing of the hierarchy | not negative | func: setup -3.6 ps SS (`m_result_tready`, one endpoint) (miss), +129.2 ps FF; hold +13.8 ps SS, +4.1 ps FF; shift passes at both corners | top-route-9, `flat-timing` |
+| Setup and hold slack, lane | not negative | setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4, rebuilt byte for byte in release-1) | lane-signoff-6 |
+| Setup and hold slack, top | not negative | setup +15.6 ps SS, hold +5.2 ps FF (+20.4 ps SS), in both modes; -10.5 ps extracted before the ECO's 8 threshold swaps (top-route-10) | top-signoff-11 |
+| Flat timing of the hierarchy | not negative | func: setup -2.0 ps SS (`m_result_tready`, one path, TNS -2.7 ps) (miss), +139.4 ps FF; hold +20.4 ps SS, +5.2 ps FF; shift passes at both corners | top-route-10, `flat-timing` |
 | Skew within a lane | at most 80 ps | 47.2 ps at SS, 35.7 ps at FF | lane-route-4, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 119.8 ps SS (71.7 FF), `ring_clk` 243.8 ps SS (183.4 FF) (miss) | top-route-9, `measure-top` |
+| Skew across the hierarchy | at most 100 ps | `clk` 115.3 ps SS (70.9 FF), `ring_clk` 337.8 ps SS (234.7 FF) (miss) | top-route-10, `measure-top` |
 | Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-10 |
-| Signal slew | at most 320 ps | both levels pass; the top's worst 264.4 ps at SS (303.8 ps on top-eco-5, 358 ps on 3 south-strip pins of top-route-8 before its ECO stage) | lane-signoff-5, top-signoff-10 |
+| Signal slew | at most 320 ps | both levels pass; the top's worst 274.8 ps at SS in top-signoff-11, 264.4 ps in top-signoff-10 (303.8 ps on top-eco-5, 358 ps on 3 south-strip pins of top-route-8 before its ECO stage) | lane-signoff-5, top-signoff-10 |
 | Static IR drop, lane | at most 0.6% | 0.385% (maps `runs/lane-ir-*-2.png` from lane-signoff-3, before `-1`) | lane-signoff-5 |
 | Static IR drop, top | at most 1.8% | 1.677% VDD, 1.715% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-10 |
 | Virus power | | lane 64.9 mW; top 547.7 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-10 |
 | Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-10 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (lane-route-4, top-route-9) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (top-route-9) | four-state reset simulation |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (release-1) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (release-1) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -102,21 +85,48 @@ parallel wires of the south strip (up to 37% more capacitance once
 extracted, top-route-8). Splitting the long wires answers the slew misses
 this caused, but the setup estimate at global route was still 48 ps kinder
 than the extraction on the merge's select (top-route-9), and the last
-setup misses were mended after routing by 12 threshold swaps rather than
-at that cause. The hold margin at FF is +3.8 ps at sign-off. The top's
-SLVT share is 20.9% and the hierarchy's 25.0%, against 35%. The
+setup misses were mended after routing by threshold swaps rather than at
+that cause (12 on top-route-9, 8 on top-route-10). The hold margin at FF
+is +5.2 ps at sign-off (top-signoff-11). The top's SLVT share is 20.9%
+and the hierarchy's 25.0%, against 35% (top-route-10). The
 synchronous reset reaches the eight route blocks from one register in the
 hub, clocked 118 ps after lane 7's route registers that it resets (+4.5 ps
-on top-route-9 after the first swaps). Every build from this checkout
-places the top afresh, since the placement hook now orders its work by
-database id (top-place-15); the routed top of top-route-9 keeps the
-placement of top-route-7, so a new build's figures will differ from the
-ones above. The select's rank adders stand in the middle of the band under
+on top-route-9 after the first swaps). The top's placement now repeats
+from build to build (top-place-15, top-place-16). The select's rank adders stand in the middle of the band under
 the merge's storage (review row 24). The band's gates are held in their
 columns by a script that finds them by their reach to one bit's
 registers; a different synthesis could change which gates it holds. The
 top's DRC judges the lanes' SRAM footprints, where the lane's own
 sign-off sees black boxes (review row 26).
+
+## Release 1.0
+
+Release 1.0 is commit `ac30c50`, built once with `make signoff` from a
+clean checkout with an empty `build/` and an empty home (run release-1,
+`runs/release-1.rst`, 00:22 on this machine, not finished at 06:15). **Release 1.0 is
+not signed off.**
+
+- Lane: SIGNOFF PASS (lane-signoff-6); `scan-sim-lane` and `measure-lane`
+  pass.
+- Top: no verdict. The command's run on the top (top-signoff-11) passed
+  23 checks and failed none, but was still running routing, DRC (184 of
+  794 windows judged), IR, exceptions, goals and levels when it was
+  stopped at 06:15. Its DRC judged about 5 windows
+  a minute, against 14 in top-signoff-10; the cause was not read.
+- The project's own scripts: `scan-sim-top`, `reset-sim`, the flat timing
+  at FF in func and in shift at both corners, `top-merge-cases` and
+  `top-eco-cases` pass; `measure-top` fails on the skew across
+  the hierarchy (115.3 ps on `clk`, 337.8 ps on `ring_clk` at SS) and
+  `flat-timing-slow-func` on setup (-2.0 ps on `m_result_tready`).
+- `signoff run --release` was not run: the top has no verdict, and the
+  project's scripts fail.
+
+Against the README's earlier figures (top-route-9 and top-signoff-10, the
+same flow on the placement of top-route-7): setup +15.6 against +15.2 ps,
+hold at FF +5.2 against +3.8 ps, least slew slack +45.2 against +55.6 ps,
+flat setup -2.0 against -3.6 ps, and skew on `ring_clk` 337.8 against
+243.8 ps (its ring return registers on a longer branch of the tree). The
+lane's figures are unchanged.
 
 ## Power sources
 
