@@ -413,6 +413,29 @@ the design as built.
        give the same database. Two builds of the lane from one commit gave
        the same databases through the clock tree.
      - Run top-place-15.
+   * - 29
+     - The skew across the hierarchy, from the top's registers to the
+       lanes' own, missed 100 ps at the slow corner: 119.8 ps on ``clk``
+       and 243.8 ps on ``ring_clk`` (run top-route-9), 115.3 and 337.8 ps
+       (run top-route-10). Read on top-route-9's extraction, the lane pins
+       lay 160 ps before their registers on both clocks where the lanes'
+       own insertion is 184 to 254 ps on ``clk`` and 67 to 77 ps on
+       ``ring_clk``; the feeds were balanced on the platform's M5 wire
+       values, 42% more capacitance than the trunks extract, so the far
+       lanes' feeds came up to 41 ps early; and the ring's return
+       registers beside lane 7 hung on a 400 um branch of the ``ring_clk``
+       tree, 200 ps after its median.
+     - moderate
+     - Each lane pin lies its lane's own insertion before its registers
+       (200 ps on ``clk``, 75 ps on ``ring_clk``); ``ring_clk`` registers
+       more than 100 um from the median position of their clock's
+       registers join the nearest lane's ``ring_clk`` feed; the tree and
+       its balance use the extracted wire values. Estimated after the
+       tree on the placement of top-route-10, the spread with the lanes'
+       registers fell from 128.6 to 91.0 ps on ``clk`` and from 308.3 to
+       33.1 ps on ``ring_clk`` (run top-cts-1). Routed and extracted: not
+       yet.
+     - Run top-cts-1.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

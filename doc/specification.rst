@@ -615,30 +615,42 @@ The tree builder builds the trees of ``clk`` and ``ring_clk`` over the
 hub's registers only. Before it runs (``flow/top/lane_clock.tcl``), the
 lanes' clock pins come off their nets, and so do the ``clk`` pins of the
 route registers and of every other ``clk`` register outside the hub (the
-corner west of the south lanes and below their top edge). After it, each
-clock gets a trunk of its own from the tree's root buffer: down to the
-strip and along it under lanes 3 to 7, and up to the channel and along it
-under lanes 0 to 2, with a buffer at most every 100 um. At each lane the
-trunk has a driver beside the lane pin and, for ``clk``, a route driver
-with one leaf buffer for each run of at most 16 neighbouring registers
-along the lane's width; a register outside the hub that is not a route
-register joins the nearest lane's feed on its side of the channel.
+corner west of the south lanes and below their top edge), and the
+``ring_clk`` pins of the ring's registers more than 100 um (along x plus
+along y) from the median position of the ``ring_clk`` registers. After
+it, each clock gets a trunk of its own from the tree's root buffer: down
+to the strip and along it under lanes 3 to 7, and up to the channel and
+along it under lanes 0 to 2, with a buffer at most every 100 um. At each
+lane the trunk has a driver beside the lane pin and, where registers were
+taken off that clock's net for this lane, a feed driver with one leaf
+buffer for each run of at most 16 neighbouring registers along the lane's
+width. A ``clk`` register outside the hub that is not a route register
+joins the nearest lane's feed on its side of the channel; a far
+``ring_clk`` register joins the feed of the lane whose ``ring_clk`` pin is
+nearest.
 
 The trunk reaches lane 7 about 200 ps after lane 3, and pads can only
 make a feed later, so the tree itself is delayed: buffers behind each
 root buffer, added until no feed is late for its target. Then every feed
 is padded, in rounds that add or remove pads:
 
-- a route feed until the median arrival at its registers meets the median
-  at the registers left on the tree;
-- a lane pin until it lies 160 ps at the slow corner before the median
-  arrival at the top registers that drive or sample that lane's pins.
+- a register feed until the median arrival at its registers meets the
+  median at that clock's registers left on the tree;
+- a lane pin until it lies, at the slow corner, the lane's own insertion
+  before the median arrival at the top registers that drive or sample that
+  lane's pins: 200 ps on ``clk`` and 75 ps on ``ring_clk``.
 
-The lane then adds 151 to 231 ps of its own (101 to 145 ps at the fast
-corner), so its port registers land near the top's. The offset lies
-inside the window that the lane's views allow: its hold times (up to
-118 ps slow, 88 ps fast) bound the pin from above, its clock-to-output
-times (322 ps slow, 190 ps fast) from below.
+The lane's views give 184 to 254 ps from its ``clk`` pin to its registers
+and 67 to 77 ps from its ``ring_clk`` pin at the slow corner, so its port
+registers land with the top's. The offsets lie inside the window that the
+lane's views allow: its hold times (up to 118 ps slow, 88 ps fast) bound
+the pin from above, its clock-to-output times (322 ps slow, 190 ps fast)
+from below.
+
+The tree and its balance estimate clock wires at 21.2 ohm and 0.121 fF a
+micron, the values that the top's extraction gives its clock trunks, not
+the platform's M5 values (19.3 ohm and 0.172 fF), with which the far
+lanes' feeds came up to 41 ps early once routed (run top-cts-1).
 
 The price is latency: the hub's ``clk`` registers are reached at a median
 of 725 ps at the slow corner (estimated after the tree, run top-route-3),
@@ -656,6 +668,11 @@ Two earlier forms failed:
   to 11, 709 um of wire to the average sink, and two storage flip-flops of
   one FIFO in the hub reached at 471 and 799 ps. Hold repair after the
   tree stopped at -161.6 ps (run top-place-7).
+- With one offset of 160 ps for both clocks, the ring's far registers on
+  the ``ring_clk`` tree and the feeds balanced on the platform's wire
+  values, the skew across the hierarchy at the slow corner was 119.8 ps
+  on ``clk`` and 243.8 ps on ``ring_clk`` (run top-route-9), and 115.3 and
+  337.8 ps (run top-route-10), against 100 ps.
 
 Power grid and IR drop
 ----------------------

@@ -13,11 +13,20 @@
 # east side to the strip and along it under lanes 3 to 7, and up to the
 # channel and along it under lanes 0 to 2, a buffer every 100 um at most, with
 # a driver beside each lane pin. Each lane's feed is then padded with buffers
-# until the pin's arrival, at the slow corner, lies a set offset before the
-# median arrival at the top's registers that drive or sample that lane. The
-# offset sits inside the window that the lane's views allow: the lane's hold
-# times (up to 118 ps at the slow corner, 88 ps at the fast) bound the pin
-# from above, its clock-to-output times (322 ps slow, 190 ps fast) from below.
+# until the pin's arrival, at the slow corner, lies the lane's own insertion
+# before the median arrival at the top's registers that drive or sample that
+# lane, so that the lane's registers land with them. The offset sits inside
+# the window that the lane's views allow: the lane's hold times (up to 118 ps
+# at the slow corner, 88 ps at the fast) bound the pin from above, its
+# clock-to-output times (322 ps slow, 190 ps fast) from below.
+#
+# With one offset of 160 ps for both clocks, the lane pins of top-route-9
+# came 24 to 94 ps too early on clk, whose lane insertion is 184 to 254 ps,
+# and 85 ps too late on ring_clk, whose insertion is 67 to 77 ps (run
+# top-cts-1). The ring's registers far from the ring_clk tree's centre, such
+# as its return registers 450 um away beside lane 7, hung on a long branch of
+# the tree 200 ps after its median; they are fed from the nearest lane's
+# ring_clk feed instead, as the clk registers outside the hub are.
 
 source [file join [file dirname [info script]] route_registers.tcl]
 
@@ -26,8 +35,13 @@ namespace eval lane_clock {
   variable trunk_master BUFx12_ASAP7_75t_L
   variable driver_master BUFx12_ASAP7_75t_L
   variable pad_master BUFx4_ASAP7_75t_L
-  # slow corner, in ps: the pin this much before its registers' median
-  variable offset 160.0
+  # slow corner, in ps: the pin this much before its registers' median, the
+  # middle of the lane's own insertion from its views (clk 184 to 254 ps,
+  # ring_clk 67 to 77 ps at the slow corner)
+  variable offset {clk 200.0 ring_clk 75.0}
+  # a ring_clk register farther than this from the median position of the
+  # ring_clk registers, in um, is fed from the nearest lane's ring_clk feed
+  variable ring_reach 100.0
   variable tolerance 10.0
   # one trunk buffer a lane pitch (73.9 um): at 60 um, lane 7's pin came
   # 109 ps after its target at the slow corner
@@ -37,8 +51,11 @@ namespace eval lane_clock {
   # sinks a leaf buffer drives at most
   variable leaf_size 16
   variable detached {}
-  # lane index -> route registers taken off the clk net
+  # clock -> lane index -> registers taken off the clock's net for the feed
+  # at that lane
   variable route_sinks {}
+  # the report's key of a clock's register feeds
+  variable feed_keys {clk route ring_clk ring_route}
   variable report {}
 
   proc um {value} {
@@ -83,6 +100,76 @@ namespace eval lane_clock {
     }
     utl::info FLW 534 "lane clock: [llength $detached] lane clock pins taken off their nets"
     detach_route_registers
+    detach_ring_registers
+  }
+
+  proc add_route_sink {clock index inst} {
+    variable route_sinks
+    set insts {}
+    if {[dict exists $route_sinks $clock $index]} {
+      set insts [dict get $route_sinks $clock $index]
+    }
+    lappend insts $inst
+    dict set route_sinks $clock $index $insts
+  }
+
+  # before the tree: take the ring_clk registers far from the others off the
+  # ring_clk net; each joins the feed of the lane whose ring_clk pin is
+  # nearest to it
+  proc detach_ring_registers {} {
+    variable ring_reach
+    set block [ord::get_db_block]
+    set net [$block findNet ring_clk]
+    if {$net eq "NULL"} {
+      utl::error FLW 567 "lane clock: no ring_clk net"
+    }
+    set pins {}
+    dict for {index inst} [lanes] {
+      set box [[$inst findITerm ring_clk] getBBox]
+      lappend pins [list $index [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lappend sinks [list $iterm {*}[center $inst]]
+    }
+    if {![llength $sinks]} {
+      utl::error FLW 567 "lane clock: no registers on the ring_clk net"
+    }
+    set mx [median [lmap sink $sinks {lindex $sink 1}]]
+    set my [median [lmap sink $sinks {lindex $sink 2}]]
+    set counts {}
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if {abs($x - $mx) + abs($y - $my) <= $ring_reach} {
+        continue
+      }
+      set index ""
+      set best 0
+      foreach pin $pins {
+        lassign $pin candidate px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$index eq "" || $distance < $best} {
+          set index $candidate
+          set best $distance
+        }
+      }
+      $iterm disconnect
+      add_route_sink ring_clk $index [$iterm getInst]
+      dict incr counts $index
+    }
+    set taken 0
+    set parts {}
+    foreach index [lsort -integer [dict keys $counts]] {
+      incr taken [dict get $counts $index]
+      lappend parts "[dict get $counts $index] for u_lane_$index"
+    }
+    utl::info FLW 566 [format "lane clock: %d of %d ring_clk registers farther than %.0f um from (%.1f, %.1f) taken off the ring_clk net for the lane feeds (%s)" \
+      $taken [llength $sinks] $ring_reach $mx $my [join $parts ", "]]
   }
 
   # before the tree: take the clock pins of the route registers, and of any
@@ -143,7 +230,7 @@ namespace eval lane_clock {
         incr outside
       }
       $iterm disconnect
-      dict lappend route_sinks $index $inst
+      add_route_sink clk $index $inst
       incr taken
     }
     if {!$taken} {
@@ -296,9 +383,7 @@ namespace eval lane_clock {
             set driver [add_buffer $driver_master lane_clock_${clock}_drive_$index $net $px [expr {$py - 2.5}]]
             [[dict get $lane_insts $index] findITerm $clock] connect [output_net $driver]
             dict set report $clock $index [dict create driver $driver pads 0]
-            if {$clock eq "clk"} {
-              route_feed $index $net $px
-            }
+            route_feed $clock $index $net $px
           }
         }
       }
@@ -353,9 +438,9 @@ namespace eval lane_clock {
         set hub [median_arrival [tree_pins $clock]]
         set late -1e9
         foreach index {0 1 2 3 4 5 6 7} {
-          set late [expr {max($late, [arrival u_lane_$index/$clock] - ($hub - $offset))}]
-          if {$clock eq "clk" && [dict exists $route_sinks $index]} {
-            set late [expr {max($late, [median_arrival [route_pins $index]] - $hub)}]
+          set late [expr {max($late, [arrival u_lane_$index/$clock] - ($hub - [dict get $offset $clock]))}]
+          if {[dict exists $route_sinks $clock $index]} {
+            set late [expr {max($late, [median_arrival [route_pins $clock $index]] - $hub)}]
           }
         }
         dict set report tree $clock late $late
@@ -384,24 +469,26 @@ namespace eval lane_clock {
 
   # a lane's route registers fed from the trunk net at that lane: a route
   # driver, then a leaf buffer for each run of neighbours along x
-  proc route_feed {index net px} {
+  proc route_feed {clock index net px} {
     variable route_sinks
     variable driver_master
     variable leaf_master
     variable leaf_size
+    variable feed_keys
     variable report
-    if {![dict exists $route_sinks $index]} {
+    if {![dict exists $route_sinks $clock $index]} {
       return
     }
+    set key [dict get $feed_keys $clock]
     set sinks {}
     set sum_y 0.0
-    foreach inst [dict get $route_sinks $index] {
+    foreach inst [dict get $route_sinks $clock $index] {
       lassign [center $inst] x y
       lappend sinks [list $x $y $inst]
       set sum_y [expr {$sum_y + $y}]
     }
     set mean_y [expr {$sum_y / [llength $sinks]}]
-    set driver [add_buffer $driver_master lane_clock_route_drive_$index $net $px $mean_y]
+    set driver [add_buffer $driver_master lane_clock_${key}_drive_$index $net $px $mean_y]
     set sorted [lsort -real -index 0 $sinks]
     set groups [expr {int(ceil([llength $sorted] / double($leaf_size)))}]
     set size [expr {int(ceil([llength $sorted] / double($groups)))}]
@@ -414,7 +501,7 @@ namespace eval lane_clock {
         set sy [expr {$sy + [lindex $member 1]}]
       }
       set count [llength $members]
-      set leaf [add_buffer $leaf_master lane_clock_route_leaf_${index}_$g [output_net $driver] \
+      set leaf [add_buffer $leaf_master lane_clock_${key}_leaf_${index}_$g [output_net $driver] \
         [expr {$sx / $count}] [expr {$sy / $count}]]
       foreach member $members {
         set inst [lindex $member 2]
@@ -425,7 +512,7 @@ namespace eval lane_clock {
         }
       }
     }
-    dict set report route $index [dict create driver $driver pads 0 leaves $groups]
+    dict set report $key $index [dict create driver $driver pads 0 leaves $groups]
   }
 
   # registers behind a lane pin through at most four one-input cells
@@ -522,15 +609,15 @@ namespace eval lane_clock {
     return $clock_pins
   }
 
-  # the clock pins of a lane's route feed
-  proc route_pins {index} {
+  # the clock pins of a lane's register feed of a clock
+  proc route_pins {clock index} {
     variable route_sinks
-    set clock_pins [register_pins clk]
+    set clock_pins [register_pins $clock]
     set pins {}
-    foreach inst [dict get $route_sinks $index] {
+    foreach inst [dict get $route_sinks $clock $index] {
       set name [string map {\\ {}} [$inst getName]]
       if {![dict exists $clock_pins $name]} {
-        utl::error FLW 549 "lane clock: route register $name is not clocked by clk after its feed"
+        utl::error FLW 549 "lane clock: register $name is not clocked by $clock after its feed"
       }
       lappend pins [dict get $clock_pins $name]
     }
@@ -541,9 +628,11 @@ namespace eval lane_clock {
   proc tree_pins {clock} {
     variable route_sinks
     set routed {}
-    dict for {index insts} $route_sinks {
-      foreach inst $insts {
-        dict set routed [string map {\\ {}} [$inst getName]] 1
+    if {[dict exists $route_sinks $clock]} {
+      dict for {index insts} [dict get $route_sinks $clock] {
+        foreach inst $insts {
+          dict set routed [string map {\\ {}} [$inst getName]] 1
+        }
       }
     }
     set pins {}
@@ -604,51 +693,60 @@ namespace eval lane_clock {
 
   # Pads are added or taken out, feed by feed, until each lies within the
   # tolerance of its target; a pad's delay is measured after each round.
-  # The route feeds aim at the median of the registers left on the tree, the
-  # lane pins at the median of the registers beside them less the offset.
+  # A clock's register feeds aim at the median of its registers left on the
+  # tree, the lane pins at the median of the registers beside them less the
+  # clock's offset.
   proc balance {} {
     variable clocks
     variable offset
     variable tolerance
     variable report
     variable route_sinks
+    variable feed_keys
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set registers [lane_registers]
     set route_pins {}
-    set routed 0
-    dict for {index insts} $route_sinks {
-      dict set route_pins $index [route_pins $index]
-      incr routed [llength $insts]
-    }
-    set tree_pins [tree_pins clk]
-    if {[dict size $route_pins] && ![llength $tree_pins]} {
-      utl::error FLW 547 "lane clock: no clk registers left on the tree"
-    }
-    utl::info FLW 548 "lane clock: [llength $tree_pins] clk registers on the tree, $routed on route feeds"
+    set tree_pins {}
     set feeds {}
-    foreach index [lsort -integer [dict keys $route_pins]] {
-      lappend feeds [list route $index]
+    foreach clock $clocks {
+      set key [dict get $feed_keys $clock]
+      set routed 0
+      if {[dict exists $route_sinks $clock]} {
+        foreach index [lsort -integer [dict keys [dict get $route_sinks $clock]]] {
+          dict set route_pins $key $index [route_pins $clock $index]
+          incr routed [llength [dict get $route_sinks $clock $index]]
+          lappend feeds [list $key $index $clock]
+        }
+      }
+      dict set tree_pins $clock [tree_pins $clock]
+      if {$routed && ![llength [dict get $tree_pins $clock]]} {
+        utl::error FLW 547 "lane clock: no $clock registers left on the tree"
+      }
+      utl::info FLW 548 "lane clock: [llength [dict get $tree_pins $clock]] $clock registers on the tree, $routed on lane feeds"
     }
     foreach clock $clocks {
       foreach index {0 1 2 3 4 5 6 7} {
-        lappend feeds [list $clock $index]
+        lappend feeds [list $clock $index $clock]
       }
     }
     set pad_delay 20.0
     for {set round 1} {$round <= 6} {incr round} {
       set changed 0
       set moves {}
-      set tree [median_arrival $tree_pins]
+      set tree {}
+      foreach clock $clocks {
+        dict set tree $clock [median_arrival [dict get $tree_pins $clock]]
+      }
       foreach feed $feeds {
-        lassign $feed key index
-        if {$key eq "route"} {
-          set registers_now $tree
-          set target $tree
-          set now [median_arrival [dict get $route_pins $index]]
+        lassign $feed key index clock
+        if {$key ne $clock} {
+          set registers_now [dict get $tree $clock]
+          set target $registers_now
+          set now [median_arrival [dict get $route_pins $key $index]]
         } else {
           set registers_now [median_arrival [dict get $registers $key $index]]
-          set target [expr {$registers_now - $offset}]
+          set target [expr {$registers_now - [dict get $offset $clock]}]
           set now [arrival u_lane_$index/$key]
         }
         dict set report $key $index registers $registers_now
@@ -677,10 +775,10 @@ namespace eval lane_clock {
       set gained 0.0
       set moved 0
       dict for {feed entry} $moves {
-        lassign $feed key index
+        lassign $feed key index clock
         lassign $entry now count
-        if {$key eq "route"} {
-          set after [median_arrival [dict get $route_pins $index]]
+        if {$key ne $clock} {
+          set after [median_arrival [dict get $route_pins $key $index]]
         } else {
           set after [arrival u_lane_$index/$key]
         }
@@ -692,12 +790,12 @@ namespace eval lane_clock {
       }
     }
     foreach feed $feeds {
-      lassign $feed key index
-      if {$key eq "route"} {
-        set now [median_arrival [dict get $route_pins $index]]
-        set values [lmap pin [dict get $route_pins $index] {arrival $pin}]
-        set spread [format " route registers %.1f to %.1f leaves %d" [lindex [lsort -real $values] 0] \
-          [lindex [lsort -real $values] end] [dict get $report route $index leaves]]
+      lassign $feed key index clock
+      if {$key ne $clock} {
+        set now [median_arrival [dict get $route_pins $key $index]]
+        set values [lsort -real [lmap pin [dict get $route_pins $key $index] {arrival $pin}]]
+        set spread [format " registers %.1f to %.1f leaves %d" [lindex $values 0] \
+          [lindex $values end] [dict get $report $key $index leaves]]
       } else {
         set now [arrival u_lane_$index/$key]
         set spread ""

@@ -22,7 +22,14 @@ set ::hold_repair_passes 2
 # net to u_route_6/lane_res_credit; the net then ran 210 um from one BUFx4f,
 # and the sign-off read 0.365 ns of slew at the register against 0.32 (run
 # top-signoff-6). Nothing checks slew again after this repair.
+#
+# The long-wire repair runs first again, on the placement that the flow has
+# just legalized. After one pass, two wire buffers of the ring_rst_n chain
+# stood 243 um apart and the next pin read 435 ps of slew (run top-cts-1);
+# the second pass found both slew misses and put 17 buffers on 15 nets, and
+# no pin was then over the limit.
 proc repair_timing_helper {args} {
+  repair_design_helper
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
   log_cmd repair_timing -setup {*}$margins -repair_tns 100 -skip_buffer_removal {*}$args -verbose
   log_cmd repair_timing -hold {*}$margins -max_passes $::hold_repair_passes {*}$args -verbose
