@@ -16,6 +16,12 @@ export ECO_REPAIR = vt
 # -11.8 ps both, runs top-route-8 and top-signoff-7).
 export ECO_VT_SETUP_MARGIN = 15
 export ECO_VT_PASSES = 10
+# The block's mean clock arrival, from which the port budgets count, lies
+# this much (ps) after the top's own once the lanes' registers are counted
+# (26.5 ps at SS, run top-route-11); the swaps are chosen with every clk
+# input's max delay raised by it (eco_vt.tcl), so that the block meets its
+# input budgets flat as well.
+export ECO_VT_INPUT_MARGIN = 27
 # A pin that stays over its slew limit after the swaps gets a buffer in a
 # second round (eco.tcl, ECO_ROUND = 2), which routes only the changed nets.
 # One pin stayed on top-route-8 (place14257/A, 358 ps, then 342 ps with its

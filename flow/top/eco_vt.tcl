@@ -64,6 +64,50 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+# The port budgets count from the mean clock arrival at the registers. This
+# session times the top alone, with the lanes as their views, so that mean
+# takes in the top's registers only; the block's mean, the lanes' own
+# registers counted, came 26.5 ps later at SS (723.5 against 697.0 ps,
+# run top-route-11), and flat timing read setup -9.4 ps from m_result_tready
+# where the top alone read +17.1 ps. The swaps are therefore chosen with
+# the max delay of every clk input raised by ECO_VT_INPUT_MARGIN (ps), as
+# the SDC that this session read gives them (5_1_grt.sdc); the stage's
+# extractions and its hold check keep the SDC as written.
+proc eco_vt_raise_inputs {margin} {
+  set path [file join $::env(RESULTS_DIR) 5_1_grt.sdc]
+  set file [open $path]
+  set raised 0
+  set pattern {^set_input_delay (-?[0-9.]+) (-clock \[get_clocks \{clk\}\] -max -add_delay -reference_pin \[get_pins \{[^\}]*\}\] \[get_ports \{[^\}]*\}\])$}
+  while {[gets $file line] >= 0} {
+    if {![string match "set_input_delay *" $line] || ![string match "*get_clocks {clk}*-max*" $line]} {
+      continue
+    }
+    if {![regexp $pattern $line -> delay rest]} {
+      close $file
+      utl::error FLW 605 "eco vt: can't read the clk input delay in $path: $line"
+    }
+    eval [list set_input_delay [expr {$delay + $margin}]] $rest
+    incr raised
+  }
+  close $file
+  if {!$raised} {
+    utl::error FLW 606 "eco vt: no max input delay on clk in $path to raise"
+  }
+  return $raised
+}
+
+if {$::env(ECO_VT_INPUT_MARGIN) != 0} {
+  set paths [find_timing_paths -path_delay max -corner slow -from [get_ports m_result_tready]]
+  set ready_before [get_property [lindex $paths 0] slack]
+  set raised [eco_vt_raise_inputs $::env(ECO_VT_INPUT_MARGIN)]
+  set paths [find_timing_paths -path_delay max -corner slow -from [get_ports m_result_tready]]
+  set ready_after [get_property [lindex $paths 0] slack]
+  utl::info FLW 607 [format "eco vt: %d clk input delays raised by %s ps; setup from m_result_tready %.2f ps, now %.2f ps (SS)" \
+    $raised $::env(ECO_VT_INPUT_MARGIN) $ready_before $ready_after]
+  if {abs(($ready_before - $ready_after) - $::env(ECO_VT_INPUT_MARGIN)) > 0.5} {
+    utl::error FLW 608 "eco vt: the input margin moved the slack from m_result_tready by [format %.2f [expr {$ready_before - $ready_after}]] ps, not by $::env(ECO_VT_INPUT_MARGIN)"
+  }
+}
 set start [eco_vt_slacks]
 utl::info FLW 578 [format "eco vt: before, setup %.2f ps (SS) %.2f ps (FF), hold %.2f ps (SS) %.2f ps (FF), %d slew pins" \
   [dict get $start slow.max] [dict get $start fast.max] [dict get $start slow.min] [dict get $start fast.min] \
