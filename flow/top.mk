@@ -58,7 +58,7 @@ TOP_PLACE_INPUTS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) flo
 TOP_CTS_INPUTS = $(TOP_FLOW)/place.sum $(LANE_ABSTRACT_LIB_SLOW) $(LANE_ABSTRACT_LIB_FAST) flow/top/route.mk \
 	flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/lane_clock.tcl
 TOP_ROUTE_INPUTS = $(TOP_FLOW)/cts.sum flow/top/route.mk flow/top/routing.mk flow/top/pre_global_route.tcl
-TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_vt.tcl flow/top/eco_vt_report.tcl flow/top/eco_vt_apply.tcl flow/top/eco_vt_wires.tcl flow/top/eco_extract.tcl \
+TOP_ECO_INPUTS = $(TOP_FLOW)/route.sum flow/top/routing.mk flow/top/eco.mk flow/top/eco.tcl flow/top/eco_vt.tcl flow/top/eco_vt_inputs.tcl flow/top/eco_vt_report.tcl flow/top/eco_vt_apply.tcl flow/top/eco_vt_wires.tcl flow/top/eco_extract.tcl \
 	flow/top/layer_rc.tcl
 TOP_FINAL_INPUTS = $(TOP_FLOW)/eco.sum $(LANE_GDS) flow/top/route.mk flow/top/routing.mk \
 	flow/scripts/gds_merge_check.py \
@@ -248,6 +248,13 @@ top-eco-cases: $(TOP_FLOW)/route.done
 	    echo "eco vt case slew_$$case: accepted, but it must fail"; exit 1; \
 	  fi; \
 	  grep -h "ERROR FLW-060[34]" $(TOP_FLOW)/cases/eco_vt/slew_$$case.log || exit 1; \
+	done
+	for case in layout none; do \
+	  if CASE=$$case CASE_DIR=$(TOP_FLOW)/cases/eco_vt openroad -exit -no_init -no_splash -threads 1 \
+	      tests/cases/top_eco_vt_inputs.tcl > $(TOP_FLOW)/cases/eco_vt/inputs_$$case.log 2>&1; then \
+	    echo "eco vt case inputs_$$case: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -h "ERROR FLW-060[56]" $(TOP_FLOW)/cases/eco_vt/inputs_$$case.log || exit 1; \
 	done
 	$(MAKE) --no-print-directory top-eco-case-hold
 

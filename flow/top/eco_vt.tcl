@@ -73,33 +73,12 @@ foreach inst [$block getInsts] {
 # the max delay of every clk input raised by ECO_VT_INPUT_MARGIN (ps), as
 # the SDC that this session read gives them (5_1_grt.sdc); the stage's
 # extractions and its hold check keep the SDC as written.
-proc eco_vt_raise_inputs {margin} {
-  set path [file join $::env(RESULTS_DIR) 5_1_grt.sdc]
-  set file [open $path]
-  set raised 0
-  set pattern {^set_input_delay (-?[0-9.]+) (-clock \[get_clocks \{clk\}\] -max -add_delay -reference_pin \[get_pins \{[^\}]*\}\] \[get_ports \{[^\}]*\}\])$}
-  while {[gets $file line] >= 0} {
-    if {![string match "set_input_delay *" $line] || ![string match "*get_clocks {clk}*-max*" $line]} {
-      continue
-    }
-    if {![regexp $pattern $line -> delay rest]} {
-      close $file
-      utl::error FLW 605 "eco vt: can't read the clk input delay in $path: $line"
-    }
-    eval [list set_input_delay [expr {$delay + $margin}]] $rest
-    incr raised
-  }
-  close $file
-  if {!$raised} {
-    utl::error FLW 606 "eco vt: no max input delay on clk in $path to raise"
-  }
-  return $raised
-}
+source [file join [file dirname [info script]] eco_vt_inputs.tcl]
 
 if {$::env(ECO_VT_INPUT_MARGIN) != 0} {
   set paths [find_timing_paths -path_delay max -corner slow -from [get_ports m_result_tready]]
   set ready_before [get_property [lindex $paths 0] slack]
-  set raised [eco_vt_raise_inputs $::env(ECO_VT_INPUT_MARGIN)]
+  set raised [eco_vt_raise_inputs [file join $::env(RESULTS_DIR) 5_1_grt.sdc] $::env(ECO_VT_INPUT_MARGIN)]
   set paths [find_timing_paths -path_delay max -corner slow -from [get_ports m_result_tready]]
   set ready_after [get_property [lindex $paths 0] slack]
   utl::info FLW 607 [format "eco vt: %d clk input delays raised by %s ps; setup from m_result_tready %.2f ps, now %.2f ps (SS)" \
