@@ -35,9 +35,11 @@ namespace eval lane_clock {
   variable trunk_master BUFx12_ASAP7_75t_L
   variable driver_master BUFx12_ASAP7_75t_L
   variable pad_master BUFx4_ASAP7_75t_L
-  # slow corner, in ps: the pin this much before its registers' median, the
-  # middle of the lane's own insertion from its views (clk 184 to 254 ps,
-  # ring_clk 67 to 77 ps at the slow corner)
+  # slow corner, in ps: the pin this much before its registers' median,
+  # within the lane's own insertion from its views (clk 184 to 254 ps,
+  # ring_clk 67 to 77 ps at the slow corner). On clk it lies below the
+  # middle, so the lanes' registers land on the whole after the top's and
+  # the block's mean arrival after the top's own (run top-route-11).
   variable offset {clk 200.0 ring_clk 75.0}
   # a ring_clk register farther than this from the median position of the
   # ring_clk registers, in um, is fed from the nearest lane's ring_clk feed
