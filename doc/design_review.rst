@@ -433,9 +433,27 @@ the design as built.
        its balance use the extracted wire values. Estimated after the
        tree on the placement of top-route-10, the spread with the lanes'
        registers fell from 128.6 to 91.0 ps on ``clk`` and from 308.3 to
-       33.1 ps on ``ring_clk`` (run top-cts-1). Routed and extracted: not
-       yet.
-     - Run top-cts-1.
+       33.1 ps on ``ring_clk`` (run top-cts-1). Routed and extracted, the
+       skew across the hierarchy is 85.7 ps on ``clk`` and 48.7 ps on
+       ``ring_clk`` at SS, 70.0 and 44.3 ps at FF (run top-route-11).
+     - Runs top-cts-1, top-route-11.
+   * - 30
+     - The port budgets count from the mean clock arrival at the registers.
+       The flow and the sign-off time the top with the lanes as their
+       views, where that mean takes in the top's registers only; flat, the
+       lanes' own registers count too, and with the trees of run
+       top-route-11 they lie on the whole later than the top's, so the
+       block's mean came 26.5 ps later at SS (723.5 against 697.0 ps). The
+       flat timing then missed setup by 9.4 ps on ``m_result_tready`` into
+       the merge's result registers, where the top alone read +17.1 ps.
+     - moderate
+     - The ECO stage chooses its threshold swaps with every ``clk``
+       input's max delay raised by 27 ps (``ECO_VT_INPUT_MARGIN``): 29
+       swaps against 21, and flat setup +6.9 ps at SS (run top-eco-6,
+       in release-2). The margin is a figure read off one run; a lane pin
+       offset nearer the lanes' mean insertion would bring the two means
+       together and was not tried.
+     - Runs top-route-11, top-eco-6.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

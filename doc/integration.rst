@@ -305,18 +305,14 @@ all accepted probes have left the result port.
 Measured figures
 ----------------
 
-The figures below come from the routed databases of runs lane-route-4
-(the lane) and top-route-9 (the top, routed on that lane, after the ECO
-stage's 12 threshold swaps), the whole sign-off runs lane-signoff-5 and
-top-signoff-10, and the project's own measures. The top
-routes clean and passes slack and slew at sign-off; it is not signed off
-(the DRC rule M4.W.3 is pending as a tool row, and the flat setup and the
-skew across the hierarchy miss; see the README).
-The release 1.0 build (run release-1) placed the top afresh and routed it
-as top-route-10: its sign-off slack is +15.6 ps (setup, SS) and +5.2 ps
-(hold, FF), its skew across the hierarchy 115.3 ps on ``clk`` and
-337.8 ps on ``ring_clk`` at SS, its flat setup -2.0 ps at SS; the views
-and timing reports below were not written again from it.
+The figures below come from the release 1.0 build (run release-2): the
+lane of lane-route-4, rebuilt byte for byte, and the top routed as
+top-route-11 with the ECO stage of top-eco-6 (29 threshold swaps), the
+whole sign-off runs lane-signoff-8 and top-signoff-13, and the project's
+own measures on the same databases. The top routes clean and passes
+slack, slew and the project's skew and flat-timing measures; it is not
+signed off (the DRC rule M4.W.3 is pending as a tool row; see the
+README).
 Figures that involve the SRAMs rest on the kit's typical-only macro views
 and are estimates.
 
@@ -336,35 +332,37 @@ and are estimates.
      - 35.7 ps
      - lane-route-4
    * - Skew across the block (``clk``), pin to every register
-     - 119.8 ps
-     - 71.7 ps
-     - top-route-9
+     - 85.7 ps
+     - 70.0 ps
+     - top-route-11
    * - Skew across the block (``ring_clk``)
-     - 243.8 ps
-     - 183.4 ps
-     - top-route-9
+     - 48.7 ps
+     - 44.3 ps
+     - top-route-11
    * - Worst setup and hold of the block, lanes as Liberty views
-     - setup +15.2 ps, a lane FIFO's ready register into the merge's skid
-       register
-     - hold +3.8 ps
-     - top-signoff-10
+     - setup +15.5 ps
+     - hold +4.7 ps
+     - top-signoff-13
    * - Worst setup, whole hierarchy flat (``func``)
-     - -3.6 ps, ``m_result_tready`` to ``u_merge``
-     - +129.2 ps
-     - top-route-9
+     - +6.9 ps, ``m_result_tready`` to ``u_merge``
+     - +122.9 ps
+     - top-eco-6
    * - Worst hold, whole hierarchy flat (``func``)
-     - +13.8 ps
-     - +4.1 ps
-     - top-route-9
+     - +21.2 ps
+     - +4.7 ps
+     - top-eco-6
 
-The skew across the block misses its 100 ps, so the chip must not rely on
-it when it balances its own registers against the block's ports. The
-block's Liberty view gives the insertion delay to each port register.
+The skew across the block meets its 100 ps at both corners. The block's
+Liberty view gives the insertion delay to each port register. The port
+budgets count from the mean clock arrival at the block's registers, the
+lanes' own included, which lies 26.5 ps after the mean over the top's
+registers alone (review row 30). The block's last timing repair allows
+for that difference on every ``clk`` input (top-eco-6).
 
-Virus power is 64.9 mW a lane (lane-signoff-5) and about 547 mW for the
-block with each lane at its own figure (top-signoff-10). Static drop at that
+Virus power is 64.9 mW a lane (lane-signoff-8) and about 548 mW for the
+block with each lane at its own figure (top-signoff-13). Static drop at that
 power is 0.385% inside a lane (lane-signoff-5) and 1.68% on VDD and 1.72%
-on VSS from the bumps to the lanes' pins (top-signoff-10), 2.1% in all, or
+on VSS from the bumps to the lanes' pins (top-signoff-13), 2.1% in all, or
 2.6% at 1.25 times the virus power against the 3% of this budget.
 
 Deliverables

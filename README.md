@@ -9,47 +9,38 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-route-10 (release 1.0)](runs/top-route-10.png)
+![bje_top routed with its eight lanes, run top-route-11 (release 1.0, release-2)](runs/top-route-11.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Release 1.0 was built once from a clean
-checkout of commit `ac30c50` with `make signoff` (run release-1, below);
-the figures come from that run unless another run is named. Its lane is
-byte for byte that of lane-route-4; its top was placed afresh
-(top-route-10).
+The design is not signed off: the top's sign-off is OPEN on one rule
+whose row in `signoff/pending` is a `tool:` row (M4.W.3, markers over the
+lanes' empty SRAM cells). Release 1.0 was built again from a clean
+checkout with `make signoff` (run release-2, below); the figures come from
+that run unless another run is named.
 
-- The lane gives SIGNOFF PASS (lane-signoff-6, with the figures of
-  lane-signoff-5).
-- The top (top-route-10) routes clean: 0 router violations, no overflow,
-  ECO round 1 only (8 threshold swaps, setup -10.5 to +15.6 ps extracted),
-  least slew slack +45.2 ps. Its whole sign-off run
-  top-signoff-11 passed 23 checks (slack: setup +15.6 ps SS, hold +5.2 ps
-  FF; electrical: worst slew 274.8 ps; LVS, equivalence, gate-level
-  simulation, power, grid, bench, coverage and mutants among them) and did
-  not finish: it was stopped at 06:15 before routing, DRC, IR,
-  exceptions, goals and levels had reported (DRC at 184 of its 794
-  windows). On top-route-9 the same flow's sign-off (top-signoff-10) gave
-  SIGNOFF OPEN with only the M4.W.3 tool row open.
-- Open across the hierarchy (the project's own measures on top-route-10):
-  flat setup -2.0 ps at SS in func, on `m_result_tready` into the merge's
-  result register (one path; -3.6 ps on top-route-9): the port budget
-  counts from the mean clock arrival, which flat takes in the lanes'
-  registers (launch at 700.9 ps), while the merge's result register is
-  clocked at 594.3 ps. Skew across the hierarchy 115.3 ps on `clk` and
-  337.8 ps on `ring_clk` at SS (70.9 and 234.7 ps at FF). Flat timing at
-  FF and in shift passes; hold passes.
-- The clock structure that answers the skew (run top-cts-1, branch
-  `clock-balance`) gives, estimated after the tree on this placement, a
-  spread with the lanes' registers of 91.0 ps on `clk` and 33.1 ps on
-  `ring_clk`, against 128.6 and 308.3 ps for the flow of this release. It
-  is not yet routed, so it is not in `main`.
-- The test command's longest chain (the lane to its placed views, the
-  top's placement, then its checks) is about 21 minutes at 12 cores,
-  estimated from step times (run top-place-16), against an aim of 20.
+- The lane gives SIGNOFF PASS (lane-signoff-8); its databases are byte for
+  byte those of lane-route-4.
+- The top (top-route-11, then top-eco-6) routes clean: 0 router
+  violations, no overflow, 29 threshold swaps in the ECO stage. Its whole
+  sign-off (top-signoff-13) gives SIGNOFF OPEN with 28 checks passed and
+  only the M4.W.3 tool row open: setup +15.5 ps SS, hold +4.7 ps FF, worst
+  slew 274.4 ps, IR 1.677% / 1.715%.
+- Every one of the project's own scripts passes, the skew across the
+  hierarchy (85.7 ps on `clk`, 48.7 ps on `ring_clk` at SS) and the flat
+  timing (setup +6.9 ps SS) among them, with the clock structure of
+  runs top-cts-1 and top-route-11: lane pins at the lane's own insertion,
+  the ring's far registers on lane feeds, clock wires estimated with the
+  extracted values.
+- The flat timing needed a margin in the ECO stage: the block's mean clock
+  arrival, from which the port budgets count, lies 26.5 ps after the
+  top's own once the lanes' registers count (review row 30), so the
+  threshold swaps are chosen with every `clk` input 27 ps later.
+- The test command's longest chain was the two levels' source checks, one
+  after the other; they now run side by side (`.ci/run`).
 - `signoff/pending` lists every miss with its figure and run.
 
 | Target | Specification | Measured | Run |
@@ -57,21 +48,21 @@ byte for byte that of lane-route-4; its top was placed afresh
 | Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload` |
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
-| Setup and hold slack, lane | not negative | setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4, rebuilt byte for byte in release-1) | lane-signoff-6 |
-| Setup and hold slack, top | not negative | setup +15.6 ps SS, hold +5.2 ps FF (+20.4 ps SS), in both modes; -10.5 ps extracted before the ECO's 8 threshold swaps (top-route-10) | top-signoff-11 |
-| Flat timing of the hierarchy | not negative | func: setup -2.0 ps SS (`m_result_tready`, one path, TNS -2.7 ps) (miss), +139.4 ps FF; hold +20.4 ps SS, +5.2 ps FF; shift passes at both corners | top-route-10, `flat-timing` |
+| Setup and hold slack, lane | not negative | setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4, rebuilt byte for byte in release-1 and release-2) | lane-signoff-8 |
+| Setup and hold slack, top | not negative | setup +15.5 ps SS, hold +4.7 ps FF (+21.2 ps SS), in both modes; -7.9 ps extracted before the ECO's 29 threshold swaps (top-route-11) | top-signoff-13 |
+| Flat timing of the hierarchy | not negative | func: setup +6.9 ps SS (-9.4 ps before the ECO's input margin, top-route-11), +122.9 ps FF; hold +21.2 ps SS, +4.7 ps FF; shift passes at both corners | top-eco-6, `flat-timing` |
 | Skew within a lane | at most 80 ps | 47.2 ps at SS, 35.7 ps at FF | lane-route-4, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 115.3 ps SS (70.9 FF), `ring_clk` 337.8 ps SS (234.7 FF) (miss) | top-route-10, `measure-top` |
+| Skew across the hierarchy | at most 100 ps | `clk` 85.7 ps SS (70.0 FF), `ring_clk` 48.7 ps SS (44.3 FF); 115.3 and 337.8 ps at SS with the clock structure before (top-route-10) | top-route-11, `measure-top` |
 | Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-10 |
-| Signal slew | at most 320 ps | both levels pass; the top's worst 274.8 ps at SS in top-signoff-11, 264.4 ps in top-signoff-10 (303.8 ps on top-eco-5, 358 ps on 3 south-strip pins of top-route-8 before its ECO stage) | lane-signoff-5, top-signoff-10 |
+| Signal slew | at most 320 ps | both levels pass; the top's worst 274.4 ps at SS (274.8 ps in top-signoff-11, 358 ps on 3 south-strip pins of top-route-8 before its ECO stage) | lane-signoff-8, top-signoff-13 |
 | Static IR drop, lane | at most 0.6% | 0.385% (maps `runs/lane-ir-*-2.png` from lane-signoff-3, before `-1`) | lane-signoff-5 |
-| Static IR drop, top | at most 1.8% | 1.677% VDD, 1.715% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-10 |
-| Virus power | | lane 64.9 mW; top 547.7 mW on the workload at TT with each lane at its own figure | lane-signoff-5, top-signoff-10 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on three draws of 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows: only M4.W.3, 47,665 markers over the lanes' empty SRAM cells (tool row) | lane-signoff-5, top-signoff-10 |
+| Static IR drop, top | at most 1.8% | 1.677% VDD, 1.715% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-13 |
+| Virus power | | lane 64.9 mW; top 547.8 mW on the workload at TT with each lane at its own figure | lane-signoff-8, top-signoff-13 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows drawn at random: only M4.W.3, 45,195 markers, all over the lanes' empty SRAM cells (tool row; `drc-nested-macros`: 0 outside) | lane-signoff-8, top-signoff-13 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (release-1) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (release-1) | four-state reset simulation |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (release-2) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (release-2) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -86,12 +77,16 @@ extracted, top-route-8). Splitting the long wires answers the slew misses
 this caused, but the setup estimate at global route was still 48 ps kinder
 than the extraction on the merge's select (top-route-9), and the last
 setup misses were mended after routing by threshold swaps rather than at
-that cause (12 on top-route-9, 8 on top-route-10). The hold margin at FF
-is +5.2 ps at sign-off (top-signoff-11). The top's SLVT share is 20.9%
-and the hierarchy's 25.0%, against 35% (top-route-10). The
-synchronous reset reaches the eight route blocks from one register in the
-hub, clocked 118 ps after lane 7's route registers that it resets (+4.5 ps
-on top-route-9 after the first swaps). The top's placement now repeats
+that cause (12 on top-route-9, 8 on top-route-10, 21 on top-route-11 and
+29 with the input margin below on top-eco-6). The flat timing is met by a margin of 27 ps on the `clk`
+inputs in the ECO stage, a figure read off one run (top-route-11), not by
+bringing the block's mean clock arrival and the top's together (review
+row 30). The hold margin at FF is +4.7 ps at sign-off (top-signoff-13).
+The top's SLVT share is 21.0% and the hierarchy's 25.0%, against 35%
+(top-eco-6). The synchronous reset reaches the eight route blocks from
+one register in the hub (+4.5 ps on top-route-9 after the first swaps,
+118 ps after lane 7's route registers there; not read again on
+top-route-11). The top's placement now repeats
 from build to build (top-place-15, top-place-16). The select's rank adders stand in the middle of the band under
 the merge's storage (review row 24). The band's gates are held in their
 columns by a script that finds them by their reach to one bit's
@@ -101,32 +96,28 @@ sign-off sees black boxes (review row 26).
 
 ## Release 1.0
 
-Release 1.0 is commit `ac30c50`, built once with `make signoff` from a
-clean checkout with an empty `build/` and an empty home (run release-1,
-`runs/release-1.rst`, 00:22 on this machine, not finished at 06:15). **Release 1.0 is
-not signed off.**
+Release 1.0 is commit `82dc66b`, built with `make signoff` in a clean
+clone with an empty `build/` and an empty home (run release-2,
+`runs/release-2.rst`). The clone was first built through the lane and the
+top's placement at commit `ce57aa2`, whose inputs for those stages are
+the same, then checked out at `472dcc2` for `make signoff` from the
+clock tree on (top-route-11), and at `82dc66b` for `make signoff` again,
+which rebuilt the ECO and final stages and ran every check. **Release 1.0
+is not signed off:** the top's verdict is SIGNOFF OPEN.
 
-- Lane: SIGNOFF PASS (lane-signoff-6); `scan-sim-lane` and `measure-lane`
+- Lane: SIGNOFF PASS (lane-signoff-8); `scan-sim-lane` and `measure-lane`
   pass.
-- Top: no verdict. The command's run on the top (top-signoff-11) passed
-  23 checks and failed none, but was still running routing, DRC (184 of
-  794 windows judged), IR, exceptions, goals and levels when it was
-  stopped at 06:15. Its DRC judged about 5 windows
-  a minute, against 14 in top-signoff-10; the cause was not read.
-- The project's own scripts: `scan-sim-top`, `reset-sim`, the flat timing
-  at FF in func and in shift at both corners, `top-merge-cases` and
-  `top-eco-cases` pass; `measure-top` fails on the skew across
-  the hierarchy (115.3 ps on `clk`, 337.8 ps on `ring_clk` at SS) and
-  `flat-timing-slow-func` on setup (-2.0 ps on `m_result_tready`).
-- `signoff run --release` was not run: the top has no verdict, and the
-  project's scripts fail.
+- Top: SIGNOFF OPEN (top-signoff-13), 28 checks passed; open: drc, the
+  M4.W.3 `tool:` row, for which `drc-nested-macros` stands in and passes
+  (every marker over the lanes' SRAMs).
+- The project's own scripts: every step of `make signoff` passes.
+- `signoff run --release` was not run at the top, where the open tool
+  row fails it by definition.
 
-Against the README's earlier figures (top-route-9 and top-signoff-10, the
-same flow on the placement of top-route-7): setup +15.6 against +15.2 ps,
-hold at FF +5.2 against +3.8 ps, least slew slack +45.2 against +55.6 ps,
-flat setup -2.0 against -3.6 ps, and skew on `ring_clk` 337.8 against
-243.8 ps (its ring return registers on a longer branch of the tree). The
-lane's figures are unchanged.
+The first build of release 1.0 (commit `ac30c50`, run release-1, with the
+clock structure before) routed clean but its top sign-off did not finish,
+and its skew across the hierarchy (115.3 and 337.8 ps) and flat setup
+(-2.0 ps) missed.
 
 ## Power sources
 
@@ -201,9 +192,9 @@ floorplan and pin placement are built against the lane's floorplan views
 while the lane is placed (the same databases byte for byte as against the
 placed views, run top-place-16); Yosys reads the lane's Liberty for its
 pins alone. `CI_CORES` (12 by default) bounds its
-threads: the flow takes four, the work beside it one, and the source checks
-the rest; once the top is placed, its checks take what the source checks
-leave.
+threads: the flow takes four, the work beside it one, and the two levels'
+source checks, side by side, the rest; once the top is placed, its checks
+take what the source checks leave.
 
 `build/` is meant to be a link to a cache folder; every stage reruns when the
 content of its inputs changes.
