@@ -496,3 +496,59 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - see top-signoff-11
      - 151,169 with the lanes
+   * - lane-signoff-7
+     - whole sign-off of the lane in the release build (release-2, step 2), whose databases are lane-route-4's byte for byte; SIGNOFF PASS, 27 checks passed, the lock not compared (no specification beside the clone's folder then)
+     - +71.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - router clean, deck clean, LVS clean
+     - 17,871 (die)
+   * - top-route-11
+     - GDS of the release build (release-2, step 2) with the clock structure of top-cts-1 (commit ``472dcc2``) on release-1's placement: clock tree (1,401 hold buffers), global route (no overflow), detailed route in 46 min, ECO round 1 (21 threshold swaps); skew across the hierarchy 85.7 / 48.7 ps at SS (70.0 / 44.3 at FF); flat setup -9.4 ps at SS on ``m_result_tready``
+     - +15.48 (extracted, after the swaps; -7.92 before them)
+     - 0
+     - -7.26 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations (46 min, 28.7 GB)
+     - 151,144 with the lanes
+   * - top-signoff-12
+     - whole sign-off on top-route-11 (release-2, step 2), beside the project's scripts; SIGNOFF OPEN, 28 checks passed, only the M4.W.3 tool row open; 41 minutes at 12 cores
+     - +15.5
+     - 0
+     - +4.7 (FF)
+     - 0
+     - router and LVS clean; no slew pin over (worst 0.274 ns); deck on 794 windows: M4.W.3 only, 45,195 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
+     - 151,144 with the lanes
+   * - top-eco-6
+     - ECO round 1 again on top-route-11's routed database (release-2, step 3, commit ``82dc66b``), the swaps chosen with every ``clk`` input's max delay 27 ps later: 29 threshold swaps; flat setup +6.9 ps at SS (-9.4 ps before); every step of ``make signoff`` passes
+     - +15.50 (extracted, after the swaps)
+     - 0
+     - -7.26 (extracted, against the flow's wider margins)
+     - 0
+     - no cell moved, every net keeps its wires
+     - 151,144 with the lanes
+   * - lane-signoff-8
+     - whole sign-off of the lane in the release build (release-2, step 3); SIGNOFF PASS, 28 checks passed
+     - +71.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - router clean, deck clean, LVS clean
+     - 17,871 (die)
+   * - top-signoff-13
+     - whole sign-off on top-eco-6 (release-2, step 3), beside the project's scripts; SIGNOFF OPEN, 28 checks passed, only the M4.W.3 tool row open; 38 minutes at 12 cores
+     - +15.5
+     - 0
+     - +4.7 (FF)
+     - 0
+     - router and LVS clean; no slew pin over (worst 0.274 ns); deck on 794 windows: M4.W.3 only, 45,195 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
+     - 151,144 with the lanes
+   * - release-2
+     - ``make signoff`` of release 1.0 (commit ``82dc66b``) from a clean clone, built in three steps in that clone (``runs/release-2.rst``): lane SIGNOFF PASS; top SIGNOFF OPEN on the M4.W.3 tool row alone; every project step passes; not signed off
+     - +15.5 (top)
+     - 0
+     - +4.7 (top, FF)
+     - 0
+     - see top-signoff-13
+     - 151,144 with the lanes

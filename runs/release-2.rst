@@ -1,5 +1,5 @@
 release-2: release 1.0 built again with ``make signoff`` from a clean checkout
-=============================================================================
+==============================================================================
 
 ``git clone`` into a new folder, ``build/`` a link to an empty folder, an
 empty home. The build went in three steps in that one clone, each by the
@@ -12,7 +12,7 @@ project's own make targets; every stage was built in it, none copied in:
 2. At commit ``472dcc2`` (14:00 to 16:13): ``make top-cts``, then
    ``make signoff``, which found the lane and the placed top up to date
    and built the clock tree on (run top-route-11), then ran every
-   sign-off step.
+   sign-off step; it ended failed on ``flat-timing-slow-func`` alone.
 3. At commit ``82dc66b`` (16:16 to 17:12): ``make signoff`` again, which
    rebuilt the ECO and final stages (run top-eco-6) and ran every step.
    A trial of the same ECO change at commit ``6f355c7`` by ``make
@@ -82,10 +82,11 @@ input's max delay raised by 27 ps while the swaps are chosen
      - not needed (FLW-0573)
      - not needed
 
-The 29 swaps are all to the SL flavour: 23 gates of the merge's beat and
-select, the merge FIFO ready register of lane 3, the port buffer of
-``m_result_tready`` (``input149``), one of its hold buffers
-(``u_merge/hold19401``) and a wire buffer. No cell moved and every one of
+The 29 swaps are all to the SL flavour: 25 gates of the merge (15 at its
+own level, 8 in its beat groups, 2 in its select), the merge FIFO ready
+register of lane 3, the port buffer of ``m_result_tready``
+(``input149``), one of its hold buffers (``u_merge/hold19401``) and a
+repair buffer (``u_merge/place14799``). No cell moved and every one of
 the 51,899 nets kept its wires. The SLVT share stays 21.0% at the top and
 25.0% across the hierarchy.
 
@@ -148,7 +149,12 @@ wrote every view from the final databases of this build into
 ``build/views`` with its manifest; the flat timing of the hand-off
 netlist with its own SDC (``build/views/timing_summary.txt``) gives setup
 +15.5 ps at SS and +163.5 ps at FF, hold +21.2 ps at SS and +3.5 ps at FF.
-TIMING_RESULT
+``make timing`` (17:02 to 17:15) wrote the worst paths and slack
+histograms of the lane alone, the top with the lanes as Liberty views
+and the hierarchy flat, at SS and FF in both modes (excerpt
+``runs/top-timing-11.txt``): no failing endpoint anywhere; worst setup
++6.9 ps flat at SS in func, worst hold +4.7 ps at FF for the top and
+flat.
 
 The test command
 ----------------
@@ -159,7 +165,13 @@ in 33 minutes. Its longest chain was the two levels' source checks one
 after the other (837 s for the lane, 1,151 s for the top); the flow's
 chain, from the lane's floorplan to the top's checks, took about
 14 minutes. The test command now runs the two source checks side by side.
-CI_RESULT
+A second local run, from a clean clone of ``1046d2b`` (the records of this
+run, the two source checks side by side; empty home, ``CI_CORES=12``,
+beside ``make timing`` for its first minute) passed 13 of 13 steps in
+11 min 10 s: the source checks took 321 s (lane) and 346 s (top) side by
+side, and the flow's chain, ending with the top's placement (379 s) and
+its checks, was the longest. That meets the aim of 20 minutes on this
+machine; the CI server's own time is not known here.
 
 Not done
 --------

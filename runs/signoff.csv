@@ -22,16 +22,16 @@ bje_top,bench_probes_per_kcycle,1000
 bje_top,bench_result_pairs_per_kcycle,4000
 bje_top,bench_window_end_ns,12363
 bje_top,bench_window_start_ns,9291
-bje_top,cell_area_um2,7744.36
+bje_top,cell_area_um2,7748.53
 bje_top,core_area_um2,387992
 bje_top,die_area_um2,388328
 bje_top,excepted_endpoints,2984
 bje_top,exceptions,6
-bje_top,hold_slack_ns,0.003765
+bje_top,hold_slack_ns,0.004748
 bje_top,max_delays_ns,1
 bje_top,period_ns,1
-bje_top,power_mw,547.691
-bje_top,setup_slack_ns,0.015152
+bje_top,power_mw,547.764
+bje_top,setup_slack_ns,0.015498
 bje_top,synth_cells,44027
 bje_top,timed_endpoints,42304
-bje_top,wire_length_um,618850
+bje_top,wire_length_um,621255

@@ -39,8 +39,11 @@ that run unless another run is named.
   arrival, from which the port budgets count, lies 26.5 ps after the
   top's own once the lanes' registers count (review row 30), so the
   threshold swaps are chosen with every `clk` input 27 ps later.
+- `make views` and `make timing` were run on this build: no failing
+  endpoint at any level, mode or corner (`runs/top-timing-11.txt`).
 - The test command's longest chain was the two levels' source checks, one
-  after the other; they now run side by side (`.ci/run`).
+  after the other; they now run side by side (`.ci/run`), and a local run
+  at 12 cores took 11 min 10 s, against the aim of 20 (release-2).
 - `signoff/pending` lists every miss with its figure and run.
 
 | Target | Specification | Measured | Run |
@@ -53,7 +56,7 @@ that run unless another run is named.
 | Flat timing of the hierarchy | not negative | func: setup +6.9 ps SS (-9.4 ps before the ECO's input margin, top-route-11), +122.9 ps FF; hold +21.2 ps SS, +4.7 ps FF; shift passes at both corners | top-eco-6, `flat-timing` |
 | Skew within a lane | at most 80 ps | 47.2 ps at SS, 35.7 ps at FF | lane-route-4, `measure-lane` |
 | Skew across the hierarchy | at most 100 ps | `clk` 85.7 ps SS (70.0 FF), `ring_clk` 48.7 ps SS (44.3 FF); 115.3 and 337.8 ps at SS with the clock structure before (top-route-10) | top-route-11, `measure-top` |
-| Clock slew | at most 60 ps | both levels pass | lane-signoff-5, top-signoff-10 |
+| Clock slew | at most 60 ps | both levels pass; the top's worst 25.3 ps | lane-signoff-8, top-signoff-13 |
 | Signal slew | at most 320 ps | both levels pass; the top's worst 274.4 ps at SS (274.8 ps in top-signoff-11, 358 ps on 3 south-strip pins of top-route-8 before its ECO stage) | lane-signoff-8, top-signoff-13 |
 | Static IR drop, lane | at most 0.6% | 0.385% (maps `runs/lane-ir-*-2.png` from lane-signoff-3, before `-1`) | lane-signoff-5 |
 | Static IR drop, top | at most 1.8% | 1.677% VDD, 1.715% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-13 |
