@@ -552,3 +552,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - see top-signoff-13
      - 151,144 with the lanes
+   * - lane-signoff-9
+     - ``signoff run --release`` of the lane on the release-2 build; SIGNOFF PASS, 29 checks passed (one control mutant of ``res_done`` survives the top's bench alone, within the bar)
+     - +71.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - router clean, deck clean, LVS clean
+     - 17,871 (die)

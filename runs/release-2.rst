@@ -19,6 +19,11 @@ project's own make targets; every stage was built in it, none copied in:
    top-eco`` (15:53 to 15:58) chose the same 29 swaps; ``82dc66b`` only
    moves its reader into a file of its own with its bad-input cases.
 
+The commits after ``82dc66b`` change records and documents, and one
+comment in ``flow/top/lane_clock.tcl`` (``f65376a``), an input of the
+clock tree: ``make signoff`` from them builds the tree and every later
+stage of the top again, which was not done.
+
 The steps and their verdicts are in ``build/signoff/steps.log`` of that
 build; excerpts in ``runs/release-2.txt`` and ``runs/top-route-11.txt``.
 
@@ -29,8 +34,9 @@ Release 1.0 is not signed off. The lane gives SIGNOFF PASS. The top gives
 SIGNOFF OPEN: 28 checks passed, and the one open item is the DRC rule
 M4.W.3, a ``tool:`` row of ``signoff/pending`` for which
 ``drc-nested-macros`` stands in and passes. Every one of the project's
-own scripts passes. ``signoff run --release`` was not run at the top,
-where the open row fails it.
+own scripts passes. ``signoff run --release`` gives SIGNOFF PASS for the
+lane (lane-signoff-9); it was not run at the top, where the open row
+fails it.
 
 The lane (lane-signoff-7, lane-signoff-8)
 -----------------------------------------
@@ -40,10 +46,18 @@ databases are the same byte for byte as lane-route-4's (``5_route.odb``
 sha256 ``8596d1e81e65``, ``6_final.odb`` ``f80b87b9f5b2``). Both of its
 sign-off runs give SIGNOFF PASS with the figures of lane-signoff-5 (setup
 +71.4 ps SS, hold +7.6 ps FF, 64.9 mW): lane-signoff-7 in step 2 with 27
-checks passed and the lock not compared (the clone's folder had no
-specification beside it then), lane-signoff-8 in step 3 with 28 passed,
+checks passed and the lock check not applicable (the command found no
+limits to compare in that folder then), lane-signoff-8 in step 3 with 28 passed,
 the lock among them. ``scan-sim-lane`` and ``measure-lane`` pass (skew
 47.2 ps at SS, 35.7 ps at FF, against 80).
+
+``signoff run signoff/bje_lane.toml --release -j 12`` on the same build
+after it (lane-signoff-9, 17:15 to 17:33, its own ``--out``): SIGNOFF PASS
+with 29 checks passed, the record among them; not applicable: frozen,
+antenna, rebuilt, levels, faults. At the release bars the lane's mutants
+count the top's bench alone, and one control mutant of
+``u_output.res_done`` (``rtl/bje_lane_output.sv`` line 66) survives it,
+as the README lists; the check passes on its share.
 
 The top
 -------

@@ -108,8 +108,9 @@ clock tree on (top-route-11), and at `82dc66b` for `make signoff` again,
 which rebuilt the ECO and final stages and ran every check. **Release 1.0
 is not signed off:** the top's verdict is SIGNOFF OPEN.
 
-- Lane: SIGNOFF PASS (lane-signoff-8); `scan-sim-lane` and `measure-lane`
-  pass.
+- Lane: SIGNOFF PASS (lane-signoff-8), and SIGNOFF PASS at the release
+  bars (`signoff run --release`, lane-signoff-9); `scan-sim-lane` and
+  `measure-lane` pass.
 - Top: SIGNOFF OPEN (top-signoff-13), 28 checks passed; open: drc, the
   M4.W.3 `tool:` row, for which `drc-nested-macros` stands in and passes
   (every marker over the lanes' SRAMs).
