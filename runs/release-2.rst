@@ -52,7 +52,7 @@ the lock among them. ``scan-sim-lane`` and ``measure-lane`` pass (skew
 47.2 ps at SS, 35.7 ps at FF, against 80).
 
 ``signoff run signoff/bje_lane.toml --release -j 12`` on the same build
-after it (lane-signoff-9, 17:15 to 17:33, its own ``--out``): SIGNOFF PASS
+after it (lane-signoff-9, 17:26 to 17:33, its own ``--out``): SIGNOFF PASS
 with 29 checks passed, the record among them; not applicable: frozen,
 antenna, rebuilt, levels, faults. At the release bars the lane's mutants
 count the top's bench alone, and one control mutant of
