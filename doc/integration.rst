@@ -75,9 +75,10 @@ Clocks
      - 50 MHz
      - 50 MHz
 
-The three clocks are asynchronous to each other, and the block
-synchronizes all crossings between them. The chip needs no phase relation
-between them. Each clock is buffered inside the block to a skew of at most
+The table gives each clock's rated frequency. Each clock may run at any
+frequency up to its rated one, in any ratio to the others. The three
+clocks are asynchronous to each other, and the block synchronizes all
+crossings between them. The chip needs no phase relation between them. Each clock is buffered inside the block to a skew of at most
 80 ps within a lane and 100 ps across the block. The Liberty view gives the
 insertion delay to the port registers, against which the chip balances the
 registers that talk to the block.
@@ -229,15 +230,16 @@ build or probe packet finishes first.
        1, shift 0 first.
    * - 3
      - Load ``MBIST_STATUS`` (1001), shift 83 bits, repeat until ``done``
-       (bit 1) is 1
-     - A run takes about 2,600 ``clk`` cycles
+       (bit 1) or ``aborted`` (bit 2) is 1
+     - The run length is given in the Interface, section Memory BIST
    * - 4
      - Read ``aborted`` (bit 2) and the fail bits
      - Lane ``i``, macro ``m`` is bit 3 + 10 ``i`` + ``m``, in the macro
        order given in the Interface, section TAP
    * - 5
      - Load ``MBIST_CONTROL``, shift 0
-     - Arms the next run. Clearing ``start`` before ``done`` aborts the run.
+     - Arms the next run. Clearing ``start`` during a run aborts it, and
+       before the run has started cancels it.
    * - 6
      - Send a new build packet
      - BIST clears the stored rows, and probes wait for a new build

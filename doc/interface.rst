@@ -262,10 +262,10 @@ Result packet
 ^^^^^^^^^^^^^
 
 After the probe carrying ``s_probe_tlast`` is accepted, the probe stream is
-held off until the result packet has ended. ``m_result_tlast`` is set on the
-beat after which no pair of the join remains. That beat carries the
-remaining pairs, or none with ``m_result_tkeep`` all zero. A probe packet
-always produces a result packet, even when no probe matches.
+held off until the result packet has ended. ``m_result_tlast`` is set on a
+beat of its own after the last pair of the join, with ``m_result_tkeep``
+all zero. A probe packet always produces a result packet, even when no
+probe matches.
 
 After the result packet has ended, the engine is idle. The next packet can be
 a build packet, which starts a new join, or another probe packet, which joins
@@ -288,11 +288,12 @@ Latency and throughput
 
 A probe is uncontended when, at its acceptance, no earlier probe or pair is
 in the engine, and ``m_result_tready`` stays high until its pairs have left.
-The first pair of an uncontended probe is transferred on the result stream
-at most 32 cycles after the edge that accepted the probe, in every lane,
-whenever the probe's first matching row in that lane lies in the first two
-groups that it streams. That is always the case when both predicates accept
-every row of the band.
+The first pair of an uncontended probe, from whichever lane, is
+transferred on the result stream at most 32 cycles after the edge that
+accepted the probe when a lane that the probe touches has a matching row in
+the first two groups that it streams. That is always the case when both
+predicates accept every row of the band. The first pairs of other lanes
+share the result beats, four pairs a beat, and can come later.
 
 A lane takes one probe every eight cycles when each probe streams at most
 eight groups, so eight lanes take one probe a cycle. The result stream
@@ -374,7 +375,9 @@ the sixth, before the next low cycle, are passed on and ignored.
    * - Byte
      - Contents
    * - 0
-     - Bit 7 is broadcast. Bits 6:0 are the hop count.
+     - Bit 7 is broadcast: with it set the frame is a broadcast whatever
+       bits 6:0 hold, and byte 0 passes unchanged. Bits 6:0 are the hop
+       count.
    * - 1
      - Bit 7 is write (1) or read (0). Bits 6:0 are the register address.
    * - 2 to 5
@@ -396,7 +399,8 @@ taken by every node, and writes the register in every node that has it. A
 broadcast read is passed on unchanged. A frame to a register that a node
 does not have passes unchanged and writes nothing. Every frame leaves on
 ``ring_out``, so software sees each write return and each read return with
-its data.
+its data. Bits that a register does not define read 0 (``STATUS`` 31:5,
+``PRED_OPS`` 31:4).
 
 Registers of every node
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -417,7 +421,8 @@ Registers of every node
      - ``SNAPSHOT``
      - read, write
      - A write of any value starts a snapshot of the node's core-clock
-       registers. Reads 1 when the last snapshot is complete.
+       registers. Reads 1 whenever no snapshot is pending, also before the
+       first snapshot, when the snapshot registers read 0.
 
 Registers of a lane
 ^^^^^^^^^^^^^^^^^^^
@@ -561,15 +566,24 @@ Memory BIST
 A BIST run starts when ``start`` changes from 0 to 1, as seen in the core
 clock domain, and the engine is idle between joins. It runs a March C-
 test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all ten
-macros of every lane at once, and takes about 3,600 core cycles. Every lane
+macros of every lane at once. The engine repeats each read that a write
+follows, so a run takes 256 + 4 x 768 + 256 + 4 = 3,588 core cycles, and
+``done`` is seen in the TAP a few ``tck`` cycles later. Every lane
 clears its row count when the run starts. When every lane has finished,
 ``done`` is set and each fail bit tells whether its macro returned a wrong
 word. The run leaves every probe queue and result FIFO empty and restores
 the top's credits. ``busy`` is set from the start of the run to its end.
 
-Clearing ``start`` during a run, or a TAP reset, aborts the run. The lanes
-stop, clear their queues, FIFOs and row counts, and ``aborted`` is set.
+Clearing ``start`` during a run, or a TAP reset (``trst_n`` low, or five
+``tck`` cycles with ``tms`` high), aborts the run. The lanes stop, clear
+their queues, FIFOs and row counts, and ``aborted`` is set; an aborted run
+leaves ``done`` at 0. Clearing ``start`` while the run still waits for the
+engine to be idle cancels it, and the status bits keep their values.
 Status bits stay until the next run starts.
+
+``rst_n`` ends a run and leaves ``busy``, ``done`` and ``aborted`` at 0. A
+change of ``start`` made while the core clock domain is in reset starts no
+run, so software writes ``start`` 0 and then 1.
 
 Resets
 ------
@@ -585,8 +599,10 @@ Resets
      - Every register of the core clock domain in the top and the lanes:
        streams, dispatch, credits, row counts, working copies (to 0), BIST
        state and status, counters. The engine then has no valid build. An
-       apply or snapshot request that is pending stays pending and is
-       served once the domain has left reset.
+       apply request that is pending stays pending until the domain has
+       left reset. A snapshot that reaches the core clock domain while it
+       is in reset returns the values that the reset leaves, at once in the
+       top and once the domain has left reset in a lane.
      - Register ring state and shadows, TAP state, macro contents
    * - ``ring_rst_n``
      - Every register of the ring clock domain: ring pipelines, shadows
@@ -603,7 +619,9 @@ synchronized in their own domains. ``trst_n`` clears the TAP directly, as
 IEEE 1149.1 allows, and must rise while ``tms`` is high, so that the
 controller stays in Test-Logic-Reset whatever the first ``tck`` edge sees. The core clock domain leaves reset 5 ``clk`` cycles after ``rst_n``
 rises, in the top and in all lanes at once. The ring clock domain leaves
-reset 4 ``ring_clk`` cycles after ``ring_rst_n`` rises.
+reset 4 ``ring_clk`` cycles after ``ring_rst_n`` rises. Each domain enters
+reset the same number of its clock cycles after its pin falls, and a
+transfer in those cycles is taken and then cleared with the domain.
 
 .. list-table::
    :header-rows: 1

@@ -226,10 +226,10 @@ late as cycle 34, so the table would not close at 32.
 Latency
 ^^^^^^^
 
-An uncontended probe's first pair leaves the result port within 32 cycles
-of the edge that accepted it, in every lane, when that pair comes from one
-of the first two groups that the probe streams (Interface, section Latency
-and throughput). The budget has no spare cycle, which caps the route
+An uncontended probe's first pair, from whichever lane, leaves the result
+port within 32 cycles of the edge that accepted it when a lane that the
+probe touches has a matching row in the first two groups that it streams
+(Interface, section Latency and throughput). The budget has no spare cycle, which caps the route
 registers to the lanes at the tips of the L at one each way.
 
 .. list-table::
@@ -422,11 +422,9 @@ The TAP is the only logic reset asynchronously, by ``trst_n``.
    * - ``trst_n``
      - Clears the TAP. A running BIST is aborted.
 
-An apply or snapshot request that is pending in the ring clock domain when
-``rst_n`` is asserted stays pending and is served once the core clock
-domain has left reset. What each reset clears and keeps, its minimum length
-and the port behaviour during reset are given in the Interface, section
-Resets.
+What each reset clears and keeps, what becomes of a pending apply or
+snapshot, its minimum length and the port behaviour during reset are given
+in the Interface, section Resets.
 
 Floorplan
 ---------
@@ -754,9 +752,8 @@ Clock gates are ICG cells behind ``bje_clock_gate``, with ``scan_en`` as
 their test enable, so that gated registers shift.
 
 Memory BIST runs at ``clk`` in functional mode and is started and read
-through the TAP. March C- makes ten accesses to each word, so the 256-word
-macros take 10 x 256 = 2,560 cycles and the register files finish earlier.
-The ten macros of all lanes run at once. BIST holds off both input streams
+through the TAP. The ten macros of all lanes run March C- at once; the
+run length is given in the Interface, section Memory BIST. BIST holds off both input streams
 and destroys the stored rows, so a build must follow it.
 
 What is measured where
