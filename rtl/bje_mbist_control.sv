@@ -85,7 +85,6 @@ module bje_mbist_control
   assign credit_reset = stop;
   assign waiting = state == STATE_WAIT;
   assign active = state == STATE_RUN || state == STATE_SETTLE;
-  assign busy = state == STATE_RUN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,14 +125,18 @@ module bje_mbist_control
   end
 
   // status, kept until the next run starts
+  // busy crosses to tck, so it has a register of its own rather than a state decode
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      busy <= 1'b0;
       done <= 1'b0;
       aborted <= 1'b0;
     end else if (run_start) begin
+      busy <= 1'b1;
       done <= 1'b0;
       aborted <= 1'b0;
     end else if (stop) begin
+      busy <= 1'b0;
       done <= start_sync;
       aborted <= !start_sync;
     end

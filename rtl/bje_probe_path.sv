@@ -71,6 +71,7 @@ module bje_probe_path (
   logic [1:0]  fifo_full;
   logic [1:0]  fifo_empty;
   logic        read_select;
+  logic        compact_empty;
 
   // probe intake, engines take turns
   assign probe_ready = rst_n && !flush && engine_ready[next_engine];
@@ -199,6 +200,7 @@ module bje_probe_path (
     .clk(clk),
     .rst_n(rst_n),
     .flush(flush),
+    .scan_en(scan_en),
     .packed_valid(packed_valid),
     .packed_engine(packed_engine),
     .packed_final(packed_final),
@@ -210,7 +212,8 @@ module bje_probe_path (
     .advance(advance),
     .release_engine(release_engine),
     .push(push),
-    .push_pair(push_pair)
+    .push_pair(push_pair),
+    .empty(compact_empty)
   );
 
   // result fifos, read alternately
@@ -248,6 +251,6 @@ module bje_probe_path (
   assign pair_valid = head_valid[read_select];
   assign pair = head_pair[read_select];
 
-  assign idle = !held_valid && &engine_idle && streamer_idle && compare_idle && &fifo_empty;
+  assign idle = !held_valid && &engine_idle && streamer_idle && compare_idle && compact_empty && &fifo_empty;
 
 endmodule

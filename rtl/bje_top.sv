@@ -162,18 +162,22 @@ module bje_top
   end
 
   // ring pins
+  // the input register samples the pin in reset too, so that lane 0's node
+  // sees a frame that is already running when reset ends and drops it whole
+  always_ff @(posedge ring_clk) begin
+    ring_link_valid[0] <= ring_in_valid;
+    ring_link_data[0] <= ring_in_data;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_node_rst_n) begin
-      ring_link_valid[0] <= 1'b0;
       ring_out_valid <= 1'b0;
     end else begin
-      ring_link_valid[0] <= ring_in_valid;
       ring_out_valid <= node_out_valid;
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_link_data[0] <= ring_in_data;
     ring_out_data <= node_out_data;
   end
 
