@@ -378,6 +378,20 @@ module bje_tb;
     end
   end
 
+  // every burst on ring_out, fragments included, as hex text
+  bit ring_capture = 1'b0;
+  string ring_burst = "";
+  string ring_bursts[$];
+
+  always @(posedge ring_clk) begin
+    if (ring_capture && ring_out_valid === 1'b1) begin
+      ring_burst = {ring_burst, ring_burst.len() > 0 ? " " : "", $sformatf("%h", ring_out_data)};
+    end else if (ring_burst.len() > 0) begin
+      ring_bursts.push_back(ring_burst);
+      ring_burst = "";
+    end
+  end
+
   function automatic void take_ring_frame();
     ring_frame_t sent;
     logic [31:0] data;
@@ -896,6 +910,7 @@ module bje_tb;
       "random": return 150000;
       "resets": return 120000;
       "handshake_resets": return 500000;
+      "ring_reset_frames": return 150000;
       "config": return 120000;
       "bist": return 220000;
       "review": return 150000;
@@ -958,9 +973,8 @@ module bje_tb;
   task automatic test_workload();
     row_t rows[$];
     row_t probes[$];
-    longint cycles;
-    longint pairs;
-    longint start;
+    longint probe_rate;
+    longint pair_rate;
     power_up();
     configure(make_config(0, 27, OP_GT, OP_GE));
 
@@ -987,27 +1001,70 @@ module bje_tb;
                                 index[0] ? 32'haaaa_aaa9 : 32'h5555_5556, 32'h5555_5556));
     end
 
+    measure_workload(rows, probes, "workload", "", probe_rate, pair_rate);
+  endtask
+
+  // the grouped workload: every band streams eight groups and its four matches fill one of them
+  task automatic test_grouped_workload();
+    row_t rows[$];
+    row_t probes[$];
+    longint probe_rate;
+    longint pair_rate;
+    power_up();
+    configure(make_config(0, 108, OP_GE, OP_LE));
+
+    // row n has key 4n + 16 and both attributes n
+    for (int index = 0; index < ENGINE_ROWS; index++) begin
+      rows.push_back(make_row(32'(4 * index + 16), row_id(index), 32'(index), 32'(index)));
+    end
+
+    // probe n in lane n mod 8 on row 4g + 1 of the lane, band over rows 4g + 1 to 4g + 28, matches 4g + 8 to 4g + 11
+    for (int index = 0; index < 4096; index++) begin
+      int first;
+      first = (index % LANES) * LANE_ROWS + GROUP_ROWS * stimulus.range(0, 247) + 1;
+      probes.push_back(make_row(rows[first].key, probe_id(index), 32'(first + 7), 32'(first + 10)));
+    end
+
+    measure_workload(rows, probes, "grouped workload", "grouped_", probe_rate, pair_rate);
+    if (probe_rate < 990 || pair_rate < 3960) begin
+      report_error($sformatf("grouped workload: %0d probes and %0d pairs per 1,000 cycles, at least 990 and 3,960 required",
+                             probe_rate, pair_rate));
+    end
+  endtask
+
+  // one probe packet of four pairs a probe behind a full build, timed over the window of probes 512 to 3,584
+  task automatic measure_workload(input row_t rows[$], input row_t probes[$], input string what, input string prefix,
+                                  output longint probe_rate, output longint pair_rate);
+    longint cycles;
+    longint pairs;
+    longint start;
+    int checked;
     ready_percent = 100;
     send_rows(rows);
+    checked = scoreboard.pairs_checked;
+    window_probes = 0;
     window_armed = 1'b1;
     start = cycle;
-    run_probes(probes, "workload");
+    run_probes(probes, what);
     window_armed = 1'b0;
-    if (scoreboard.pairs_checked != 4 * 4096) begin
-      report_error($sformatf("workload gave %0d pairs, expected %0d", scoreboard.pairs_checked, 4 * 4096));
+    if (scoreboard.pairs_checked - checked != 4 * probes.size()) begin
+      report_error($sformatf("%s gave %0d pairs, expected %0d", what, scoreboard.pairs_checked - checked,
+                             4 * probes.size()));
     end
     cycles = window_close_cycle - window_open_cycle;
     pairs = window_close_pairs - window_open_pairs;
     if (cycles <= 0) begin
-      report_error("workload window never closed");
+      report_error({what, " window never closed"});
       cycles = 1;
     end
-    $display("FIGURE probes_per_kcycle %0d", 1000 * 3072 / cycles);
-    $display("FIGURE result_pairs_per_kcycle %0d", 1000 * pairs / cycles);
-    $display("FIGURE cycles %0d", scoreboard.last_result_cycle - start);
-    $display("FIGURE window_start_ns %0d", longint'(window_open_time));
-    $display("FIGURE window_end_ns %0d", longint'(window_close_time));
-    $display("bench: window of %0d cycles, %0d probes, %0d pairs", cycles, 3072, pairs);
+    probe_rate = 1000 * 3072 / cycles;
+    pair_rate = 1000 * pairs / cycles;
+    $display("FIGURE %sprobes_per_kcycle %0d", prefix, probe_rate);
+    $display("FIGURE %sresult_pairs_per_kcycle %0d", prefix, pair_rate);
+    $display("FIGURE %scycles %0d", prefix, scoreboard.last_result_cycle - start);
+    $display("FIGURE %swindow_start_ns %0d", prefix, longint'(window_open_time));
+    $display("FIGURE %swindow_end_ns %0d", prefix, longint'(window_close_time));
+    $display("bench: %s window of %0d cycles, %0d probes, %0d pairs", what, cycles, 3072, pairs);
   endtask
 
   // random joins
@@ -1342,6 +1399,149 @@ module bje_tb;
     random_probes(rows, 80, 20, probes);
     run_probes(probes, "after all resets");
   endtask
+  // ring frames against ring_rst_n
+
+  function automatic string bytes_text(logic [7:0] bytes[$]);
+    string text;
+    text = "";
+    foreach (bytes[index]) begin
+      text = {text, index > 0 ? " " : "", $sformatf("%h", bytes[index])};
+    end
+    return text;
+  endfunction
+
+  // the frame as it leaves ring_out after every node has passed it on
+  function automatic string returned_text(logic [7:0] frame[$]);
+    logic [7:0] bytes[$];
+    bytes = frame;
+    for (int node = 0; node <= TOP_RING_HOP; node++) begin
+      if (!bytes[0][7]) begin
+        bytes[0] = bytes[0] == 8'h00 ? 8'h7f : bytes[0] - 8'h01;
+      end
+    end
+    return bytes_text(bytes);
+  endfunction
+
+  // rows 8n + 2000, and probes 3 above an even row, which pair with it only while WIDTH_LOW is 3 to 10
+  row_t width_rows[$];
+
+  function automatic void width_probes(ref row_t probes[$]);
+    config_t setting;
+    setting = scoreboard.candidates[0];
+    probes.delete();
+    for (int index = 0; index < width_rows.size() / 2; index++) begin
+      probes.push_back(make_row(width_rows[2 * index].key + 32'd3, probe_id(index), passing_attr(setting.operator0),
+                                passing_attr(setting.operator1)));
+    end
+  endfunction
+
+  // A frame and a ring_rst_n pulse, both timed in ring_clk falling edges from one start. The frame's first
+  // byte is driven at edge first. The pin falls 0.3 periods after edge fall and stays low for hold periods.
+  task automatic ring_reset_trial(input logic [7:0] frame[$], input int first, input int fall, input int hold,
+                                  input bit whole_allowed, input string what);
+    row_t probes[$];
+    logic [31:0] value;
+    logic [31:0] width_low;
+    string outcome;
+    string returned;
+    configure(make_config(5, 0, OP_LT, OP_LT));
+    value = {frame[5], frame[4], frame[3], frame[2]};
+
+    // frame and pulse
+    ring_tolerant = 1'b1;
+    ring_bursts.delete();
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    fork
+      begin
+        repeat (fall) begin
+          @(negedge ring_clk);
+        end
+        #(ring_period * 0.3);
+        ring_watch = 1'b0;
+        ring_rst_n = 1'b0;
+        #(ring_period * hold);
+        ring_rst_n = 1'b1;
+        ring_reset_done();
+      end
+      begin
+        repeat (first) begin
+          @(negedge ring_clk);
+        end
+        foreach (frame[index]) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = frame[index];
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+    join
+    repeat (80) begin
+      @(posedge ring_clk);
+    end
+    ring_capture = 1'b0;
+    ring_tolerant = 1'b0;
+
+    // dropped whole or taken whole, nothing between
+    returned = "nothing";
+    foreach (ring_bursts[index]) begin
+      returned = index == 0 ? ring_bursts[index] : {returned, ", ", ring_bursts[index]};
+    end
+    ring_read(8'(TOP_RING_HOP), REG_WIDTH_LOW, width_low);
+    if (ring_bursts.size() == 0 && width_low === 32'd0) begin
+      outcome = "dropped whole";
+    end else if (whole_allowed && ring_bursts.size() == 1 && ring_bursts[0] == returned_text(frame)
+                 && width_low === value) begin
+      outcome = "taken whole";
+      registers.write(frame[0], frame[1][6:0], value);
+    end else begin
+      outcome = "partly taken";
+      report_error($sformatf("cycle %0d: %s: ring_out gave %s and WIDTH_LOW reads %h, expected nothing and 0%s", cycle,
+                             what, returned, width_low,
+                             whole_allowed ? $sformatf(", or %s and %h", returned_text(frame), value) : ""));
+    end
+    $display("bench: %s: %s, ring_out %s, WIDTH_LOW %h", what, outcome, returned, width_low);
+
+    // the other shadows, and the working copies through a join
+    ring_expect(8'(TOP_RING_HOP), REG_WIDTH_HIGH, 32'd0, {what, " WIDTH_HIGH"});
+    ring_expect(8'(TOP_RING_HOP), REG_PRED_OPS, 32'd0, {what, " PRED_OPS"});
+    ring_expect(8'(TOP_RING_HOP), REG_APPLY, 32'd0, {what, " APPLY"});
+    width_probes(probes);
+    run_probes(probes, {what, ", join under WIDTH_LOW 5"});
+  endtask
+
+  task automatic test_ring_reset_frames();
+    logic [7:0] frame[$];
+    power_up();
+    ready_percent = 100;
+    for (int index = 0; index < 16; index++) begin
+      width_rows.push_back(make_row(32'(2000 + 8 * index), row_id(index), 32'd0, 32'd0));
+    end
+    send_rows(width_rows);
+
+    // a direct WIDTH_LOW write with one byte past the sixth, its first byte sampled at edge k of ring_clk,
+    // where edge 0 is the first rising edge after ring_rst_n rises
+    frame = '{8'(TOP_RING_HOP), {1'b1, REG_WIDTH_LOW}, 8'h85, 8'h01, 8'h00, 8'h00, 8'h00};
+    for (int edge_index = -4; edge_index <= 8; edge_index++) begin
+      ring_reset_trial(frame, 10 + edge_index, 0, 10, 1'b1,
+                       $sformatf("frame at ring edge %0d from the rise of ring_rst_n", edge_index));
+    end
+
+    // a long write padded with 0x81, with ring_rst_n falling after its first bytes
+    // Its head falls into the reset, so it must be dropped whole at every length.
+    for (int length = 28; length <= 35; length++) begin
+      for (int head = 1; head <= 4; head++) begin
+        frame = '{8'(TOP_RING_HOP), {1'b1, REG_WIDTH_LOW}, 8'h85, 8'h01, 8'h00, 8'h00};
+        while (frame.size() < length) begin
+          frame.push_back(8'h81);
+        end
+        ring_reset_trial(frame, 0, head, 8, 1'b0,
+                         $sformatf("%0d-byte frame with ring_rst_n falling after byte %0d", length, head));
+      end
+    end
+  endtask
+
   // resets in each cycle of the clock-crossing handshakes
 
   function automatic config_t other_config(config_t setting, config_t options[2]);
@@ -2551,6 +2751,8 @@ module bje_tb;
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
+      "grouped_workload": test_grouped_workload();
+      "ring_reset_frames": test_ring_reset_frames();
       "random": test_random();
       "resets": test_resets();
       "handshake_resets": test_handshake_resets();
