@@ -84,7 +84,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=grouped_workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
@@ -92,7 +91,6 @@
       "+test=resets +seed=2",
       "+test=handshake_resets +seed=1",
       "+test=handshake_resets +seed=2",
-      "+test=ring_reset_frames",
       "+test=config",
       "+test=bist",
       "+test=review",

@@ -454,6 +454,45 @@ the design as built.
        offset nearer the lanes' mean insertion would bring the two means
        together and was not tried.
      - Runs top-route-11, top-eco-6.
+   * - 31
+     - Each probe streams eight groups and its four matches fill one group.
+       The compaction could take at most two pairs a cycle, so a group of
+       three or four pairs held the streamer and the comparator array for
+       a cycle, and a lane took a probe every 9.9 cycles: 912 probes and
+       3,160 pairs per 1,000 cycles for the block.
+     - serious
+     - Fixed. A six-pair buffer takes each group whole and drains two pairs
+       a cycle, so the stream stalls only when the buffer cannot hold the
+       next group. An empty buffer passes pairs straight through, so the
+       first-pair latency is unchanged.
+     - ``+test=workload`` (its grouped packet): 1,000 probes and 4,000
+       pairs per 1,000 cycles, at least 990 and 3,960 required.
+   * - 32
+     - A ring frame of more than six bytes runs through the end of
+       ``ring_rst_n``. The ring's input register was cleared in reset, so
+       lane 0's node saw a low cycle as reset ended and parsed the rest of
+       the frame as a new one. With its first byte 3 edges after the reset
+       rose, the rest of a WIDTH_LOW write ran as a broadcast APPLY and
+       loaded the cleared shadows into every working copy. A long frame
+       through a whole ring reset wrote its pad bytes to WIDTH_LOW.
+     - serious
+     - Fixed. The input register samples the pin in reset too, like each
+       node's own input register, so a frame whose head falls into the
+       reset is dropped whole. The Interface, section Resets, gives the
+       first edge at which a frame is taken whole.
+     - ``+test=resets`` (its ring frame trials): a frame started at each
+       edge from 4 before to 8 after the rise, and frames of 28 to 35
+       bytes through an 8-cycle reset.
+   * - 33
+     - The BIST busy flag was a decode of the controller's state and
+       crossed to ``tck`` through ``bje_sync``. Unequal delays of the two
+       state bits on the change from SETTLE to IDLE can pulse it after the
+       run has ended, and the synchronizer can catch the pulse.
+     - moderate
+     - Fixed. Busy is a register set with the run's start and cleared at
+       its stop. Every other flag that crosses a clock comes from a
+       register.
+     - ``crossings`` check, which names ``u_mbist_control.busy``.
 
 The same work found these parts of the plan sound: synchronous resets for
 scan, the lane-touch rule with equal keys across lanes, credits under long

@@ -638,9 +638,12 @@ transfer in those cycles is taken and then cleared with the domain.
 No port accepts a transfer while the logic behind it is in reset:
 ``s_build_tready``, ``s_probe_tready`` and ``m_result_tvalid`` stay low while
 the core clock domain is in reset, bytes on ``ring_in`` are dropped and
-``ring_out_valid`` stays low while the ring clock domain is in reset. A ring
-frame that starts in the first ring cycle after the domain leaves reset is
-either taken whole by every node or dropped whole.
+``ring_out_valid`` stays low while the ring clock domain is in reset. Counting
+the first rising ``ring_clk`` edge that samples ``ring_rst_n`` high as edge 0,
+a frame whose first byte is on ``ring_in`` at edge 3 or later is taken whole
+by every node. A frame whose first byte comes earlier, while the domain is
+still in reset or before the reset began, is dropped whole by every node
+until its next low cycle, and none of its bytes appear on ``ring_out``.
 A transfer offered in the first cycle after a reset pin rises waits until
 the domain has left reset.
 

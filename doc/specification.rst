@@ -149,8 +149,11 @@ Lane units
        ``>=``.
    * - Compaction
      - two ``fakeregfile_128x64``
-     - Writes up to two pairs a cycle into the two result FIFOs in turn, so
-       that reading them in turn restores the order.
+     - Takes each group's pairs whole into a six-pair buffer and writes up
+       to two pairs a cycle from it into the two result FIFOs in turn, so
+       that reading them in turn restores the order. The stream stalls only
+       when the buffer cannot hold the next group. An empty buffer passes
+       pairs straight through.
    * - Ring node
      -
      - Snapshot counters, ``NODE_INFO``.
@@ -822,9 +825,12 @@ check that measures each target.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d952f7d``, the last change to ``rtl/``. It
-holds the configuration shadows in the top through an apply and reads the
-apply request only once the ring reset has ended, both found by the first
-full pass of both levels. A later change to the RTL needs a reason from a
+The RTL is frozen at commit ``12ce7a9``, the last change to ``rtl/``. Two
+tests of the testbench failed on the RTL before it and pass on it: the
+grouped workload (part of ``+test=workload``), whose eight-group probes
+have their four matches in one group, and the ring frames across the end
+of ``ring_rst_n`` and through a whole ring reset (part of ``+test=resets``).
+The same commit gives the BIST busy flag a register of its own, which the
+``crossings`` check names. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is recorded with the run that
 shows it.

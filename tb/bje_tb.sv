@@ -906,9 +906,9 @@ module bje_tb;
 
   function automatic int test_watchdog(string name);
     case (name)
-      "workload": return 80000;
+      "workload": return 120000;
       "random": return 150000;
-      "resets": return 120000;
+      "resets": return 270000;
       "handshake_resets": return 500000;
       "ring_reset_frames": return 150000;
       "config": return 120000;
@@ -1010,7 +1010,6 @@ module bje_tb;
     row_t probes[$];
     longint probe_rate;
     longint pair_rate;
-    power_up();
     configure(make_config(0, 108, OP_GE, OP_LE));
 
     // row n has key 4n + 16 and both attributes n
@@ -1513,7 +1512,6 @@ module bje_tb;
 
   task automatic test_ring_reset_frames();
     logic [7:0] frame[$];
-    power_up();
     ready_percent = 100;
     for (int index = 0; index < 16; index++) begin
       width_rows.push_back(make_row(32'(2000 + 8 * index), row_id(index), 32'd0, 32'd0));
@@ -2750,11 +2748,23 @@ module bje_tb;
 
   task automatic run_test(string name);
     case (name)
-      "workload": test_workload();
-      "grouped_workload": test_grouped_workload();
-      "ring_reset_frames": test_ring_reset_frames();
+      "workload": begin
+        test_workload();
+        test_grouped_workload();
+      end
+      "grouped_workload": begin
+        power_up();
+        test_grouped_workload();
+      end
+      "ring_reset_frames": begin
+        power_up();
+        test_ring_reset_frames();
+      end
       "random": test_random();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_ring_reset_frames();
+      end
       "handshake_resets": test_handshake_resets();
       "config": test_config();
       "bist": test_bist();
