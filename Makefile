@@ -51,7 +51,7 @@ endef
 
 # the gate and the floorplan check must reject damaged inputs, side by side,
 # one thread each
-LANE_REJECTS := gate_unmatched_port gate_mirrored_east_bank check_mirrored_east_bank
+LANE_REJECTS := gate_unmatched_port gate_mirrored_east_bank check_mirrored_east_bank check_widened_outline
 LANE_CASE_JOBS ?= 3
 .PHONY: $(addprefix lane-reject-,$(LANE_REJECTS))
 
@@ -69,6 +69,11 @@ lane-reject-gate_mirrored_east_bank: lane-case-mirrored_east_bank
 lane-reject-check_mirrored_east_bank: lane-case-mirrored_east_bank
 	$(call rejects,lane-check LANE_CHECK_ODB=$(LANE_WORK)/cases/mirrored_east_bank.odb LANE_CHECK_LOG=check_mirrored_east_bank LANE_CHECK_CORES=1,\
 	  $(LANE_WORK)/cases/check_mirrored_east_bank.log,tests/cases/findings/lane_check_mirrored_east_bank.txt)
+
+lane-reject-check_widened_outline: lane-case-widened_outline
+	$(call rejects,lane-check LANE_CHECK_ODB=$(LANE_WORK)/cases/widened_outline.odb LANE_CHECK_FLOORPLAN_ODB=$(LANE_WORK)/cases/widened_outline.odb \
+	  LANE_CHECK_LOG=check_widened_outline LANE_CHECK_CORES=1,\
+	  $(LANE_WORK)/cases/check_widened_outline.log,tests/cases/findings/lane_check_widened_outline.txt)
 
 # The whole sign-off: both levels to GDS, the command at each level, then
 # the project's own scripts. Every part runs, and the target fails if any

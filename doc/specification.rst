@@ -498,6 +498,15 @@ the height at 285.12 um of core (a whole number of 0.27 um rows above 284),
 the core is 60.48 um wide and the die 62.208 x 287.28 um. That leaves about
 24 um between the bank columns for the streamer and the comparator array.
 
+The outline is frozen with the RTL, and the flow takes the width as a
+setting (``LANE_DIE_WIDTH``) rather than sizing it from each synthesis, so a
+later RTL change fills the same outline and the top's lane origins stay
+where they are. The compaction's pair buffer of ``12ce7a9`` adds 415 um2 of
+cells and scan twins, which raises the utilization at the floorplan from
+53.7% to 56.1%. Sized again at 54%, the lane would be 64.8 um wide and
+18,616 um2, above the 17,900 um2 of the specification's lane outline (run
+lane-signoff-10).
+
 L outline
 ^^^^^^^^^
 

@@ -146,11 +146,12 @@ lane-abstract-floorplan: lane-floorplan
 # depend on the thread count, so they may run on fewer threads.
 LANE_CHECK_CORES ?= $(LANE_CORES)
 LANE_CHECK_ODB ?= $(LANE_PLACED_ODB)
+LANE_CHECK_FLOORPLAN_ODB ?= $(LANE_RESULTS)/2_1_floorplan.odb
 LANE_CHECK_LOG ?= check_lane_floorplan
 
 lane-check: lane-place
 	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath scripts/check_lane_floorplan.tcl) RUN_LOG_NAME_STEM=$(LANE_CHECK_LOG) \
-	  CHECK_ODB=$(abspath $(LANE_CHECK_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(LANE_RESULTS)/2_1_floorplan.odb)
+	  CHECK_ODB=$(abspath $(LANE_CHECK_ODB)) CHECK_FLOORPLAN_ODB=$(abspath $(LANE_CHECK_FLOORPLAN_ODB))
 
 # the gate again on a placed database, for a changed SDC or a damaged copy
 LANE_GATE_ODB ?= $(LANE_RESULTS)/3_3_place_gp.odb

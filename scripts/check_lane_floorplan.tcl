@@ -32,11 +32,16 @@ foreach inst [$start_block getInsts] {
   set used [expr {$used + [area_of $inst]}]
 }
 set start_utilization [expr {100.0 * $used / [core_area $start_block]}]
-if {$::env(LANE_UTILIZATION) != 54} {
-  fail "the flow sizes the lane for $::env(LANE_UTILIZATION)% utilization, not 54%"
+# the outline frozen with the RTL, sized for 54% on the first syntheses
+set start_die [$start_block getDieArea]
+set start_micron [$start_block getDbUnitsPerMicron]
+set start_width [expr {double([$start_die dx]) / $start_micron}]
+set start_height [expr {double([$start_die dy]) / $start_micron}]
+if {abs($start_width - 62.208) > 0.001 || abs($start_height - 287.28) > 0.001} {
+  fail [format "the lane outline is %.3f x %.3f um, not the frozen 62.208 x 287.28 um" $start_width $start_height]
 }
-if {abs($start_utilization - 54.0) > 1.0} {
-  fail [format "utilization at the floorplan is %.1f%%, not 54%%" $start_utilization]
+if {$start_utilization < 53.0} {
+  fail [format "utilization at the floorplan is %.1f%%, below the 54%% of the start" $start_utilization]
 }
 odb::dbDatabase_destroy $start_database
 

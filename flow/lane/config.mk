@@ -32,7 +32,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export LANE_UTILIZATION = 54
+# The outline is frozen with the RTL. Its width was sized for 54% utilization
+# on the first syntheses, and a later RTL change raises the utilization
+# inside it rather than moving every lane origin of the top.
+export LANE_DIE_WIDTH = 62.208
 export LANE_PORT_STRIP = 12
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl

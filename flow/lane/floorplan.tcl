@@ -1,6 +1,7 @@
-# lane outline from the synthesized area
-# The height is one macro stack plus the south strip for the port registers,
-# and the width gives the planned utilization with the scan twins counted.
+# lane outline
+# The height is one macro stack plus the south strip for the port registers.
+# The width is the frozen one, and the utilization is reported with the scan
+# twins counted.
 
 set block [ord::get_db_block]
 set database [ord::get_db]
@@ -38,8 +39,10 @@ set margin_y 1.08
 set core_height [expr {$stack_height + $::env(LANE_PORT_STRIP)}]
 set die_height [expr {2.16 * ceil(($core_height + 2 * $margin_y) / 2.16)}]
 set core_height [expr {$die_height - 2 * $margin_y}]
-set needed_area [expr {($cell_area + $scan_growth + $macro_area) / ($::env(LANE_UTILIZATION) / 100.0)}]
-set die_width [expr {0.432 * ceil(($needed_area / $core_height + 2 * $margin_x) / 0.432)}]
+set die_width $::env(LANE_DIE_WIDTH)
+if {abs($die_width / 0.432 - round($die_width / 0.432)) > 1e-6} {
+  error "lane width $die_width um is off the 0.432 um grid"
+}
 set core_width [expr {$die_width - 2 * $margin_x}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
