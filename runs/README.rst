@@ -560,3 +560,27 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router clean, deck clean, LVS clean
      - 17,871 (die)
+   * - bench-1
+     - the grouped workload and the ring frames across a ring reset, on the RTL before and after ``12ce7a9`` (``runs/bench-1.rst``): both fail before (912 probes and 3,160 pairs per 1,000 cycles; fragments and a stray APPLY), both pass after (1,000 and 4,000)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not laid out
+   * - lane-route-5
+     - the lane of ``12ce7a9`` to GDS, sized again from synthesis at 54%: 64.8 um wide (``runs/lane-route-5.rst``)
+     - +38.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router violations
+     - 18,616 (die)
+   * - lane-signoff-10
+     - whole sign-off of lane-route-5; SIGNOFF FAIL on the die-area goal alone (18,616 against 17,900 um2), 27 checks passed
+     - +38.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - router clean, deck clean, LVS clean
+     - 18,616 (die)
