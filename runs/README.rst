@@ -584,3 +584,19 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router clean, deck clean, LVS clean
      - 18,616 (die)
+   * - lane-route-6
+     - the lane of ``12ce7a9`` to GDS in the frozen outline, 62.208 um wide, 56.1% at the floorplan (``runs/lane-route-6.rst``)
+     - +39.5 (global route, estimated)
+     - 0
+     - +16.0 (flow, estimated)
+     - 0
+     - 0 router violations
+     - 17,871 (die)
+   * - lane-signoff-11
+     - whole sign-off of lane-route-6 in ``make signoff``; SIGNOFF PASS, 28 checks passed
+     - +34.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - router clean, deck clean, LVS clean
+     - 17,871 (die)
