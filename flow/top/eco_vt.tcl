@@ -92,6 +92,18 @@ utl::info FLW 578 [format "eco vt: before, setup %.2f ps (SS) %.2f ps (FF), hold
   [dict get $start slow.max] [dict get $start fast.max] [dict get $start slow.min] [dict get $start fast.min] \
   [sta::max_slew_violation_count]]
 
+# cells already at SL kept as they are
+# The threshold-swap move offers such a cell a larger drive of the same
+# flavour, whose outline differs (BUFx2 to BUFx6f on the top of 12ce7a9).
+set fastest {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} {
+    lappend fastest $cell
+  }
+}
+set_dont_touch $fastest
+utl::info FLW 609 "eco vt: [llength $fastest] cells already at SL kept as they are"
+
 # The resizer's swaps mark nets for the global router, which must be open.
 global_route -start_incremental
 if {[dict get $start slow.max] < $::env(ECO_VT_SETUP_MARGIN) || [dict get $start fast.max] < $::env(ECO_VT_SETUP_MARGIN)} {

@@ -36,11 +36,13 @@ namespace eval lane_clock {
   variable driver_master BUFx12_ASAP7_75t_L
   variable pad_master BUFx4_ASAP7_75t_L
   # slow corner, in ps: the pin this much before its registers' median,
-  # within the lane's own insertion from its views (clk 184 to 254 ps,
-  # ring_clk 67 to 77 ps at the slow corner). On clk it lies below the
-  # middle, so the lanes' registers land on the whole after the top's and
-  # the block's mean arrival after the top's own (run top-route-11).
-  variable offset {clk 200.0 ring_clk 75.0}
+  # within the lane's own insertion from its views (clk 204 to 303 ps,
+  # ring_clk 67 to 77 ps at the slow corner). The lane of 12ce7a9 clocks
+  # its registers 25 to 47 ps later than the lane before it (284 to 353
+  # against 259 to 306 ps, lane-route-6), and with the clk offset kept at
+  # 200 ps the hierarchy's skew read 133.0 ps and flat setup -33.5 ps (run
+  # top-route-12), so the offset moved up by the lane's latest shift.
+  variable offset {clk 245.0 ring_clk 75.0}
   # a ring_clk register farther than this from the median position of the
   # ring_clk registers, in um, is fed from the nearest lane's ring_clk feed
   variable ring_reach 100.0
