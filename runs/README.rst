@@ -600,3 +600,19 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router clean, deck clean, LVS clean
      - 17,871 (die)
+   * - top-route-12
+     - the top of ``12ce7a9`` on the lane of lane-route-6, to GDS in ``make signoff``, the ``clk`` lane pin offset still at 200 ps; ECO stage 14 threshold swaps after its first pass was rejected (``runs/top-route-12.rst``): skew across the hierarchy 133.0 ps and flat setup -33.5 ps at SS miss
+     - +14.7 (extracted, after the swaps)
+     - 0
+     - -9.3 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations
+     - 150,703 with the lanes
+   * - top-signoff-14
+     - whole sign-off of top-route-12 in ``make signoff``; SIGNOFF OPEN, 28 checks passed, only the M4.W.3 tool row open
+     - +14.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - router and LVS clean; worst slew 0.296 ns; deck: M4.W.3 only, 47,665 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
+     - 150,703 with the lanes

@@ -16,57 +16,50 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-The design is not signed off: the top's sign-off is OPEN on one rule
-whose row in `signoff/pending` is a `tool:` row (M4.W.3, markers over the
-lanes' empty SRAM cells). Release 1.0 was built again from a clean
-checkout with `make signoff` (run release-2, below); the figures come from
-that run unless another run is named.
+The design is not signed off. The RTL is frozen at `12ce7a9`, which mends
+the lane's rate on probes whose matches fill one group, ring frames that
+run through the end of a ring reset and the BIST busy flag's crossing
+(Specification, section RTL freeze). Both levels were laid out again with
+`make signoff` (runs lane-route-6 and top-route-12); the figures below come
+from those runs unless another run is named.
 
-- The lane gives SIGNOFF PASS (lane-signoff-8); its databases are byte for
-  byte those of lane-route-4.
-- The top (top-route-11, then top-eco-6) routes clean: 0 router
-  violations, no overflow, 29 threshold swaps in the ECO stage. Its whole
-  sign-off (top-signoff-13) gives SIGNOFF OPEN with 28 checks passed and
-  only the M4.W.3 tool row open: setup +15.5 ps SS, hold +4.7 ps FF, worst
-  slew 274.4 ps, IR 1.677% / 1.715%.
-- Every one of the project's own scripts passes, the skew across the
-  hierarchy (85.7 ps on `clk`, 48.7 ps on `ring_clk` at SS) and the flat
-  timing (setup +6.9 ps SS) among them, with the clock structure of
-  runs top-cts-1 and top-route-11: lane pins at the lane's own insertion,
-  the ring's far registers on lane feeds, clock wires estimated with the
-  extracted values.
-- The flat timing needed a margin in the ECO stage: the block's mean clock
-  arrival, from which the port budgets count, lies 26.5 ps after the
-  top's own once the lanes' registers count (review row 30), so the
-  threshold swaps are chosen with every `clk` input 27 ps later.
-- `make views` and `make timing` were run on this build: no failing
-  endpoint at any level, mode or corner (`runs/top-timing-11.txt`).
-- The test command's longest chain was the two levels' source checks, one
-  after the other; they now run side by side (`.ci/run`), and a local run
-  at 12 cores took 11 min 10 s, against the aim of 20 (release-2).
+- The lane gives SIGNOFF PASS (lane-signoff-11) in its frozen outline of
+  62.208 x 287.28 um, now at 56.1% utilization at the floorplan (53.7%
+  before the compaction's pair buffer). Sized again at 54% it came out
+  18,616 um2, above the 17,900 um2 of its outline (lane-signoff-10).
+- The top routes clean (0 router violations, no overflow) and its whole
+  sign-off (top-signoff-14) gives SIGNOFF OPEN with 28 checks passed and
+  only the M4.W.3 tool row open: setup +14.2 ps SS, hold +4.3 ps FF, worst
+  slew 296 ps, IR 1.665% / 1.703%.
+- Two of the project's own figures miss on top-route-12: the skew across
+  the hierarchy (133.0 ps on `clk` at SS, limit 100) and the flat setup
+  (-33.5 ps at SS). The lane of `12ce7a9` clocks its registers up to 47 ps
+  later than the lane before, and the lane pin offset of the top's clock
+  structure did not move with it. Commit `49ddbce` moves it from 200 to
+  245 ps; that run is not part of these figures.
 - `signoff/pending` lists every miss with its figure and run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 | bench `+test=workload` |
-| Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 | bench `+test=workload` |
+| Probes accepted per 1,000 cycles (workload) | at least 990 | 1,000 with the matches spread one to a group, 1,000 with the four matches of a probe in one group (912 before `12ce7a9`, run bench-1) | bench `+test=workload` |
+| Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 and 4,000 (3,160 with the matches in one group before `12ce7a9`) | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
-| Setup and hold slack, lane | not negative | setup +71.4 ps SS, hold +7.6 ps FF (lane-route-4, rebuilt byte for byte in release-1 and release-2) | lane-signoff-8 |
-| Setup and hold slack, top | not negative | setup +15.5 ps SS, hold +4.7 ps FF (+21.2 ps SS), in both modes; -7.9 ps extracted before the ECO's 29 threshold swaps (top-route-11) | top-signoff-13 |
-| Flat timing of the hierarchy | not negative | func: setup +6.9 ps SS (-9.4 ps before the ECO's input margin, top-route-11), +122.9 ps FF; hold +21.2 ps SS, +4.7 ps FF; shift passes at both corners | top-eco-6, `flat-timing` |
-| Skew within a lane | at most 80 ps | 47.2 ps at SS, 35.7 ps at FF | lane-route-4, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | `clk` 85.7 ps SS (70.0 FF), `ring_clk` 48.7 ps SS (44.3 FF); 115.3 and 337.8 ps at SS with the clock structure before (top-route-10) | top-route-11, `measure-top` |
-| Clock slew | at most 60 ps | both levels pass; the top's worst 25.3 ps | lane-signoff-8, top-signoff-13 |
-| Signal slew | at most 320 ps | both levels pass; the top's worst 274.4 ps at SS (274.8 ps in top-signoff-11, 358 ps on 3 south-strip pins of top-route-8 before its ECO stage) | lane-signoff-8, top-signoff-13 |
-| Static IR drop, lane | at most 0.6% | 0.385% (maps `runs/lane-ir-*-2.png` from lane-signoff-3, before `-1`) | lane-signoff-5 |
-| Static IR drop, top | at most 1.8% | 1.677% VDD, 1.715% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-13 |
-| Virus power | | lane 64.9 mW; top 547.8 mW on the workload at TT with each lane at its own figure | lane-signoff-8, top-signoff-13 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows drawn at random: only M4.W.3, 45,195 markers, all over the lanes' empty SRAM cells (tool row; `drc-nested-macros`: 0 outside) | lane-signoff-8, top-signoff-13 |
+| Setup and hold slack, lane | not negative | setup +34.3 ps SS, hold +6.2 ps FF (lane-route-6) | lane-signoff-11 |
+| Setup and hold slack, top | not negative | setup +14.2 ps SS, hold +4.3 ps FF (+19.0 ps SS), in both modes; +4.5 ps extracted before the ECO's 14 threshold swaps (top-route-12) | top-signoff-14 |
+| Flat timing of the hierarchy | not negative | **missed**: func setup -33.5 ps SS (TNS -460.1 ps, `m_result_tready` into the merge), +95.0 ps FF; hold +19.0 ps SS, +4.3 ps FF | top-route-12, `flat-timing` |
+| Skew within a lane | at most 80 ps | 69.4 ps at SS, 54.5 ps at FF (47.2 and 35.7 ps before the pair buffer, lane-route-4) | lane-route-6, `measure-lane` |
+| Skew across the hierarchy | at most 100 ps | **missed**: `clk` 133.0 ps SS, `ring_clk` 82.2 ps SS; FF, the SLVT share and the channels were not measured, because `measure-top` stops at its first miss | top-route-12, `measure-top` |
+| Clock slew | at most 60 ps | both levels pass; the top's worst 32.3 ps | lane-signoff-11, top-signoff-14 |
+| Signal slew | at most 320 ps | both levels pass; the top's worst 296.2 ps at SS | lane-signoff-11, top-signoff-14 |
+| Static IR drop, lane | at most 0.6% | 0.369% | lane-signoff-11 |
+| Static IR drop, top | at most 1.8% | 1.665% VDD, 1.703% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-14 |
+| Virus power | | lane 64.5 mW; top 541.8 mW on the workload at TT with each lane at its own figure | lane-signoff-11, top-signoff-14 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows drawn at random: only M4.W.3, 47,665 markers, all over the lanes' empty SRAM cells (tool row; `drc-nested-macros`: 0 outside) | lane-signoff-11, top-signoff-14 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (release-2) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (release-2) | four-state reset simulation |
-| Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2, top 623.16 um square | sign-off goals |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (top-route-12) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (top-route-12) | four-state reset simulation |
+| Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2 (62.208 x 287.28 um, frozen), top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
 (`tb/bje_lane_tb.sv`), which the sign-off command counts except at a
@@ -81,12 +74,15 @@ this caused, but the setup estimate at global route was still 48 ps kinder
 than the extraction on the merge's select (top-route-9), and the last
 setup misses were mended after routing by threshold swaps rather than at
 that cause (12 on top-route-9, 8 on top-route-10, 21 on top-route-11 and
-29 with the input margin below on top-eco-6). The flat timing is met by a margin of 27 ps on the `clk`
-inputs in the ECO stage, a figure read off one run (top-route-11), not by
-bringing the block's mean clock arrival and the top's together (review
-row 30). The hold margin at FF is +4.7 ps at sign-off (top-signoff-13).
-The top's SLVT share is 21.0% and the hierarchy's 25.0%, against 35%
-(top-eco-6). The synchronous reset reaches the eight route blocks from
+29 with the input margin below on top-eco-6, 14 on top-route-12). The
+ECO stage chooses its swaps with a margin of 27 ps on the `clk` inputs, a
+figure read off one run (top-route-11), rather than bringing the block's
+mean clock arrival and the top's together (review row 30); on
+top-route-12 the cells of the worst input path were already at SL and the
+margin was not reached. The hold margin at FF is +4.3 ps at sign-off
+(top-signoff-14). The top's SLVT share was 21.0% and the hierarchy's
+25.0%, against 35% (top-eco-6); the lane's is 32.0% (lane-route-6), and
+the top's was not measured on top-route-12. The synchronous reset reaches the eight route blocks from
 one register in the hub (+4.5 ps on top-route-9 after the first swaps,
 118 ps after lane 7's route registers there; not read again on
 top-route-11). The top's placement now repeats
