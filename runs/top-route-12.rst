@@ -85,7 +85,14 @@ port budgets count, moved with them. The flat setup miss is the
 48 ps after the top alone. The next run takes a ``clk`` offset of 245 ps
 (commit ``49ddbce``).
 
-Everything else that ``make signoff`` runs passed on this build: the whole
-sign-off (top-signoff-14, SIGNOFF OPEN on the M4.W.3 tool row alone, 47,665
-markers, ``drc-nested-macros`` 0 outside the SRAMs), the scan and reset
-simulations, flat timing at FF, hold at SS, and the two case sets.
+These steps of ``make signoff`` passed on this build: the whole sign-off
+(top-signoff-14, SIGNOFF OPEN on the M4.W.3 tool row alone, 47,665
+markers), ``drc-nested-macros`` and its cases (0 markers outside the
+SRAMs), the scan and reset simulations, and flat timing in ``func`` at FF.
+The last four steps were not judged. Commit ``49ddbce`` changed the clock
+script in the checkout while the run went on, so make rebuilt the top from
+the tree for ``flat-timing-slow-shift``; that rebuild's router was killed
+for lack of memory beside the next run's router, and the run was stopped
+before ``flat-timing-fast-shift``, ``top-merge-cases`` and
+``top-eco-cases``. The databases of this run were overwritten from the
+tree on.
