@@ -36,7 +36,9 @@ from those runs unless another run is named.
   (-33.5 ps at SS). The lane of `12ce7a9` clocks its registers up to 47 ps
   later than the lane before, and the lane pin offset of the top's clock
   structure did not move with it. Commit `49ddbce` moves it from 200 to
-  245 ps; that run is not part of these figures.
+  245 ps; that run is not part of these figures. Flat timing in `shift`
+  and the merge and ECO case sets were not judged on top-route-12
+  (`runs/top-route-12.rst`).
 - `signoff/pending` lists every miss with its figure and run.
 
 | Target | Specification | Measured | Run |
