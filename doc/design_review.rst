@@ -452,8 +452,11 @@ the design as built.
        swaps against 21, and flat setup +6.9 ps at SS (run top-eco-6,
        in release-2). The margin is a figure read off one run; a lane pin
        offset nearer the lanes' mean insertion would bring the two means
-       together and was not tried.
-     - Runs top-route-11, top-eco-6.
+       together and was not tried. The lane of ``12ce7a9`` clocks its
+       registers up to 47 ps later, and with the offset kept at 200 ps
+       flat setup fell to -33.5 ps (top-route-12); at 245 ps it is
+       +15.9 ps with the same 27 ps margin (top-route-13).
+     - Runs top-route-11, top-eco-6, top-route-12, top-route-13.
    * - 31
      - Each probe streams eight groups and its four matches fill one group.
        The compaction could take at most two pairs a cycle, so a group of

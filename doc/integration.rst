@@ -307,16 +307,14 @@ all accepted probes have left the result port.
 Measured figures
 ----------------
 
-The figures below come from the release 1.0 build (run release-2): the
-lane of lane-route-4, rebuilt byte for byte, and the top routed as
-top-route-11 with the ECO stage of top-eco-6 (29 threshold swaps), the
-whole sign-off runs lane-signoff-8 and top-signoff-13, and the project's
-own measures on the same databases. The top routes clean and passes
-slack, slew and the project's skew and flat-timing measures; it is not
-signed off (the DRC rule M4.W.3 is pending as a tool row; see the
-README).
-Figures that involve the SRAMs rest on the kit's typical-only macro views
-and are estimates.
+The figures below come from the build of the RTL of ``12ce7a9``: the lane
+of lane-route-6 and the top routed as top-route-13 with its ECO stage of
+21 threshold swaps, the whole sign-off runs lane-signoff-11 and
+top-signoff-15, and the project's own measures on the same databases. The
+top routes clean and passes slack, slew and the project's skew and
+flat-timing measures. It is not signed off (the DRC rule M4.W.3 is pending
+as a tool row; see the README). Figures that involve the SRAMs rest on the
+kit's typical-only macro views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -325,47 +323,49 @@ and are estimates.
      - SS
      - FF
      - Run
-   * - Lane clock insertion to its registers (``clk``)
-     - 260 ps
+   * - Lane clock insertion to its registers (``clk``), from the lane pin
+     - 284 to 353 ps
      -
-     - lane-signoff-5
+     - lane-route-6
    * - Skew within a lane (``clk``)
-     - 47.2 ps
-     - 35.7 ps
-     - lane-route-4
+     - 69.4 ps
+     - 54.5 ps
+     - lane-route-6
    * - Skew across the block (``clk``), pin to every register
-     - 85.7 ps
-     - 70.0 ps
-     - top-route-11
+     - 81.8 ps
+     - 74.3 ps
+     - top-route-13
    * - Skew across the block (``ring_clk``)
-     - 48.7 ps
-     - 44.3 ps
-     - top-route-11
+     - 79.0 ps
+     - 61.3 ps
+     - top-route-13
    * - Worst setup and hold of the block, lanes as Liberty views
-     - setup +15.5 ps
-     - hold +4.7 ps
-     - top-signoff-13
+     - setup +15.9 ps
+     - hold +3.9 ps
+     - top-signoff-15
    * - Worst setup, whole hierarchy flat (``func``)
-     - +6.9 ps, ``m_result_tready`` to ``u_merge``
-     - +122.9 ps
-     - top-eco-6
+     - +15.9 ps
+     - +134.4 ps
+     - top-route-13
    * - Worst hold, whole hierarchy flat (``func``)
-     - +21.2 ps
-     - +4.7 ps
-     - top-eco-6
+     - +18.9 ps
+     - +3.9 ps
+     - top-route-13
 
 The skew across the block meets its 100 ps at both corners. The block's
 Liberty view gives the insertion delay to each port register. The port
 budgets count from the mean clock arrival at the block's registers, the
-lanes' own included, which lies 26.5 ps after the mean over the top's
-registers alone (review row 30). The block's last timing repair allows
-for that difference on every ``clk`` input (top-eco-6).
+lanes' own included. Each lane's clock pin is fed 245 ps before the median
+arrival at the top's registers beside it, which lies inside the lane's own
+insertion, and the block's last timing repair allows for a further 27 ps
+on every ``clk`` input (review row 30).
 
-Virus power is 64.9 mW a lane (lane-signoff-8) and about 548 mW for the
-block with each lane at its own figure (top-signoff-13). Static drop at that
-power is 0.385% inside a lane (lane-signoff-5) and 1.68% on VDD and 1.72%
-on VSS from the bumps to the lanes' pins (top-signoff-13), 2.1% in all, or
-2.6% at 1.25 times the virus power against the 3% of this budget.
+Virus power is 64.5 mW a lane (lane-signoff-11) and about 542 mW for
+the block with each lane at its own figure (top-signoff-15). Static drop at
+that power is 0.369% inside a lane (lane-signoff-11) and 1.665% on VDD and
+1.703% on VSS from the bumps to the lanes' pins (top-signoff-15), 2.1%
+in all, or 2.6% at 1.25 times the virus power against the 3% of this
+budget.
 
 Deliverables
 ------------

@@ -30,33 +30,34 @@ the Interface document. Constants are in the package ``bje_pkg``.
      - ``bje_lane``
      - 8
      - 14,665 each
-     - 16,952 each
+     - 21,258 each
      - 10 each
    * - Top
      - ``bje_top``
      - 1
      - 42,961
-     - 51,104
+     - 50,761
      - none
    * - Block
      -
      -
      - 160,281
-     - 186,720
+     - 220,825
      - 80
 
 The synthesis figures are the first syntheses of each level, the lane with
 ``ROWS_PER_CYCLE`` at its largest value of 4 (run lane-place-1) and the top
 with the lanes as blocks (run top-place-4). The placed figures count every
 logic cell of the final databases, buffers and hold cells included, but no
-tap, filler or decoupling cell (runs lane-route-4 and top-route-9). The first
+tap, filler or decoupling cell (runs lane-signoff-11 and top-signoff-15). The first
 plan assumed 24,000 cells a lane and 16,000 at the top. The lane came out
 smaller because its comparator array is already at full width, and the top
 larger because of the eight result FIFOs in front of the merge. The ``size``
 check allows 1.5 times its settings of 48,000 cells a lane and 32,000 at the
-top, which are ceilings rather than sizes. The top's 44,027 cells at its last
-synthesis (run top-signoff-10) leave only about 8% below that ceiling, so an
-RTL change at the top must stay small.
+top, which are ceilings rather than sizes. The top's 44,022 cells at its last
+synthesis (run top-signoff-15) leave only about 8% below that ceiling, so an
+RTL change at the top must stay small. The lane's pair buffer of ``12ce7a9``
+took the lane from 14,253 to 17,789 cells at synthesis.
 
 Block diagram
 -------------
@@ -648,14 +649,18 @@ is padded, in rounds that add or remove pads:
   median at that clock's registers left on the tree;
 - a lane pin until it lies, at the slow corner, the lane's own insertion
   before the median arrival at the top registers that drive or sample that
-  lane's pins: 200 ps on ``clk`` and 75 ps on ``ring_clk``.
+  lane's pins: 245 ps on ``clk`` and 75 ps on ``ring_clk``.
 
-The lane's views give 184 to 254 ps from its ``clk`` pin to its registers
+The lane's views give 204 to 303 ps from its ``clk`` pin to its registers
 and 67 to 77 ps from its ``ring_clk`` pin at the slow corner, so its port
-registers land with the top's. The offsets lie inside the window that the
-lane's views allow: its hold times (up to 118 ps slow, 88 ps fast) bound
-the pin from above, its clock-to-output times (322 ps slow, 190 ps fast)
-from below.
+registers land with the top's. The ``clk`` offset was 200 ps for the lane
+before the compaction's pair buffer (184 to 254 ps), and moved up by the
+45 ps by which that buffer made the lane's latest registers later (runs
+top-route-12 and top-route-13). The offsets lie inside the window that the
+lane's views allow: its hold times (up to 118 ps slow, 88 ps fast on the
+lane before) bound the pin from above, its clock-to-output times (322 ps
+slow, 190 ps fast on the lane before) from below; those two were not read
+again on lane-route-6.
 
 The tree and its balance estimate clock wires at 21.2 ohm and 0.121 fF a
 micron, the values that the top's extraction gives its clock trunks, not

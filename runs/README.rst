@@ -616,3 +616,27 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router and LVS clean; worst slew 0.296 ns; deck: M4.W.3 only, 47,665 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
      - 150,703 with the lanes
+   * - top-route-13
+     - the top of top-route-12 from its tree on, the ``clk`` lane pin offset at 245 ps (commit ``49ddbce``), in ``make signoff`` (``runs/top-route-13.rst``): skew across the hierarchy 81.8 ps and flat setup +15.9 ps at SS; every project step passes
+     - +15.9 (extracted, before and after the 21 swaps)
+     - 0
+     - -10.5 (extracted, against the flow's wider margins)
+     - 0
+     - 0 router violations
+     - 150,707 with the lanes
+   * - lane-signoff-12
+     - whole sign-off of lane-route-6 again, in top-route-13's ``make signoff``; SIGNOFF PASS
+     - +34.3
+     - 0
+     - +6.2 (FF)
+     - 0
+     - router clean, deck clean, LVS clean
+     - 17,871 (die)
+   * - top-signoff-15
+     - whole sign-off of top-route-13 in ``make signoff``; SIGNOFF OPEN, 28 checks passed, only the M4.W.3 tool row open
+     - +15.9
+     - 0
+     - +3.9 (FF)
+     - 0
+     - router and LVS clean; worst slew 0.262 ns; deck: M4.W.3 only, 47,513 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
+     - 150,707 with the lanes

@@ -32,16 +32,16 @@ bje_top,bench_probes_per_kcycle,1000
 bje_top,bench_result_pairs_per_kcycle,4000
 bje_top,bench_window_end_ns,12363
 bje_top,bench_window_start_ns,9291
-bje_top,cell_area_um2,7734.19
+bje_top,cell_area_um2,7738.48
 bje_top,core_area_um2,387992
 bje_top,die_area_um2,388328
 bje_top,excepted_endpoints,2984
 bje_top,exceptions,6
-bje_top,hold_slack_ns,0.004337
+bje_top,hold_slack_ns,0.003919
 bje_top,max_delays_ns,1
 bje_top,period_ns,1
-bje_top,power_mw,541.849
-bje_top,setup_slack_ns,0.014194
+bje_top,power_mw,541.898
+bje_top,setup_slack_ns,0.015881
 bje_top,synth_cells,44022
 bje_top,timed_endpoints,42308
-bje_top,wire_length_um,617955
+bje_top,wire_length_um,617622

@@ -9,36 +9,39 @@ hardened once and placed eight times in the L-shaped top (`bje_top`), which
 holds dispatch, merge, the register ring and a TAP with memory BIST. The
 target is ASAP7 at 1.0 GHz with OpenROAD-flow-scripts.
 
-![bje_top routed with its eight lanes, run top-route-11 (release 1.0, release-2)](runs/top-route-11.png)
+![bje_top routed with its eight lanes, run top-route-13 (RTL of 12ce7a9)](runs/top-route-13.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at `12ce7a9`, which mends
-the lane's rate on probes whose matches fill one group, ring frames that
-run through the end of a ring reset and the BIST busy flag's crossing
-(Specification, section RTL freeze). Both levels were laid out again with
-`make signoff` (runs lane-route-6 and top-route-12); the figures below come
+The design is not signed off: the top's sign-off is OPEN on one rule whose
+row in `signoff/pending` is a `tool:` row (M4.W.3, markers over the lanes'
+empty SRAM cells). The RTL is frozen at `12ce7a9`, which mends the lane's
+rate on probes whose matches fill one group, ring frames that run through
+the end of a ring reset and the BIST busy flag's crossing (Specification,
+section RTL freeze). Both levels were laid out again and judged with
+`make signoff` (runs lane-route-6 and top-route-13); the figures below come
 from those runs unless another run is named.
 
-- The lane gives SIGNOFF PASS (lane-signoff-11) in its frozen outline of
-  62.208 x 287.28 um, now at 56.1% utilization at the floorplan (53.7%
-  before the compaction's pair buffer). Sized again at 54% it came out
-  18,616 um2, above the 17,900 um2 of its outline (lane-signoff-10).
+- The lane gives SIGNOFF PASS (lane-signoff-11, again in top-route-13's
+  `make signoff` as lane-signoff-12) in its frozen outline of 62.208 x
+  287.28 um, now at 56.1% utilization at the floorplan (53.7% before the
+  compaction's pair buffer). Sized again at 54% it came out 18,616 um2,
+  above the 17,900 um2 of its outline (lane-signoff-10).
 - The top routes clean (0 router violations, no overflow) and its whole
-  sign-off (top-signoff-14) gives SIGNOFF OPEN with 28 checks passed and
-  only the M4.W.3 tool row open: setup +14.2 ps SS, hold +4.3 ps FF, worst
-  slew 296 ps, IR 1.665% / 1.703%.
-- Two of the project's own figures miss on top-route-12: the skew across
-  the hierarchy (133.0 ps on `clk` at SS, limit 100) and the flat setup
-  (-33.5 ps at SS). The lane of `12ce7a9` clocks its registers up to 47 ps
-  later than the lane before, and the lane pin offset of the top's clock
-  structure did not move with it. Commit `49ddbce` moves it from 200 to
-  245 ps; that run is not part of these figures. Flat timing in `shift`
-  and the merge and ECO case sets were not judged on top-route-12
-  (`runs/top-route-12.rst`).
+  sign-off (top-signoff-15) gives SIGNOFF OPEN with 28 checks passed
+  and only the M4.W.3 tool row open: setup +15.9 ps SS, hold +3.9 ps
+  FF, worst slew 261.7 ps, IR 1.665% / 1.703%.
+- Every one of the project's own scripts passes on top-route-13, among them
+  the skew across the hierarchy (81.8 ps on `clk`, 79.0 ps on `ring_clk`
+  at SS) and the flat timing (setup +15.9 ps, hold +18.9 ps at SS). The
+  lane of `12ce7a9` clocks its registers up to 47 ps later than the lane
+  before, and with the lane pin offset of the top's clock structure at
+  200 ps the skew read 133.0 ps and flat setup -33.5 ps (top-route-12);
+  the offset is now 245 ps.
+- `make views` and `make timing` were not run on this build.
 - `signoff/pending` lists every miss with its figure and run.
 
 | Target | Specification | Measured | Run |
@@ -47,20 +50,21 @@ from those runs unless another run is named.
 | Pairs delivered per 1,000 cycles (workload) | at least 3,960 | 4,000 and 4,000 (3,160 with the matches in one group before `12ce7a9`) | bench `+test=workload` |
 | First pair after acceptance, uncontended | at most 32 cycles | 32 worst | bench assertion, every run |
 | Setup and hold slack, lane | not negative | setup +34.3 ps SS, hold +6.2 ps FF (lane-route-6) | lane-signoff-11 |
-| Setup and hold slack, top | not negative | setup +14.2 ps SS, hold +4.3 ps FF (+19.0 ps SS), in both modes; +4.5 ps extracted before the ECO's 14 threshold swaps (top-route-12) | top-signoff-14 |
-| Flat timing of the hierarchy | not negative | **missed**: func setup -33.5 ps SS (TNS -460.1 ps, `m_result_tready` into the merge), +95.0 ps FF; hold +19.0 ps SS, +4.3 ps FF | top-route-12, `flat-timing` |
+| Setup and hold slack, top | not negative | setup +15.9 ps SS, hold +3.9 ps FF (+18.9 ps SS), in both modes; +15.9 ps extracted before the ECO's 21 threshold swaps (top-route-13) | top-signoff-15 |
+| Flat timing of the hierarchy | not negative | func: setup +15.9 ps SS, +134.4 ps FF; hold +18.9 ps SS, +3.9 ps FF; shift: passes at both corners (-33.5 ps func setup at SS with the lane pin offset before, top-route-12) | top-route-13, `flat-timing` |
 | Skew within a lane | at most 80 ps | 69.4 ps at SS, 54.5 ps at FF (47.2 and 35.7 ps before the pair buffer, lane-route-4) | lane-route-6, `measure-lane` |
-| Skew across the hierarchy | at most 100 ps | **missed**: `clk` 133.0 ps SS, `ring_clk` 82.2 ps SS; FF, the SLVT share and the channels were not measured, because `measure-top` stops at its first miss | top-route-12, `measure-top` |
-| Clock slew | at most 60 ps | both levels pass; the top's worst 32.3 ps | lane-signoff-11, top-signoff-14 |
-| Signal slew | at most 320 ps | both levels pass; the top's worst 296.2 ps at SS | lane-signoff-11, top-signoff-14 |
+| Skew across the hierarchy | at most 100 ps | `clk` 81.8 ps SS (74.3 FF), `ring_clk` 79.0 ps SS (61.3 FF); 133.0 ps on `clk` at SS with the lane pin offset before (top-route-12) | top-route-13, `measure-top` |
+| SLVT share | at most 35% | lane 26.9%, top 21.1%, hierarchy 25.6% | top-route-13, `measure-top` |
+| Clock slew | at most 60 ps | both levels pass; the top's worst 36.3 ps | lane-signoff-11, top-signoff-15 |
+| Signal slew | at most 320 ps | both levels pass; the top's worst 261.7 ps at SS | lane-signoff-11, top-signoff-15 |
 | Static IR drop, lane | at most 0.6% | 0.369% | lane-signoff-11 |
-| Static IR drop, top | at most 1.8% | 1.665% VDD, 1.703% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-14 |
-| Virus power | | lane 64.5 mW; top 541.8 mW on the workload at TT with each lane at its own figure | lane-signoff-11, top-signoff-14 |
-| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows drawn at random: only M4.W.3, 47,665 markers, all over the lanes' empty SRAM cells (tool row; `drc-nested-macros`: 0 outside) | lane-signoff-11, top-signoff-14 |
+| Static IR drop, top | at most 1.8% | 1.665% VDD, 1.703% VSS; with the lane 2.1%, 2.6% at 1.25 times the virus power (limit 3%) | top-signoff-15 |
+| Virus power | | lane 64.5 mW; top 541.9 mW on the workload at TT with each lane at its own figure | lane-signoff-11, top-signoff-15 |
+| Router markers, DRC, LVS | none; kit decks | lane no marker, deck clean on 41 of 203 windows, LVS clean; top no router violation and LVS clean, deck on 794 of 3,969 windows drawn at random: only M4.W.3, 47,513 markers, all over the lanes' empty SRAM cells (tool row; `drc-nested-macros`: 0 outside) | lane-signoff-11, top-signoff-15 |
 | Lines and branches covered | at least 90% | lane 100%, top 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
-| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (top-route-12) | `scan-sim-lane`, `scan-sim-top` |
-| No control output unknown after reset | passes | passes (top-route-12) | four-state reset simulation |
+| Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (top-route-13) | `scan-sim-lane`, `scan-sim-top` |
+| No control output unknown after reset | passes | passes (top-route-13) | four-state reset simulation |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2 (62.208 x 287.28 um, frozen), top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -76,15 +80,17 @@ this caused, but the setup estimate at global route was still 48 ps kinder
 than the extraction on the merge's select (top-route-9), and the last
 setup misses were mended after routing by threshold swaps rather than at
 that cause (12 on top-route-9, 8 on top-route-10, 21 on top-route-11 and
-29 with the input margin below on top-eco-6, 14 on top-route-12). The
+29 with the input margin below on top-eco-6, 21 on top-route-13). The
 ECO stage chooses its swaps with a margin of 27 ps on the `clk` inputs, a
 figure read off one run (top-route-11), rather than bringing the block's
-mean clock arrival and the top's together (review row 30); on
-top-route-12 the cells of the worst input path were already at SL and the
-margin was not reached. The hold margin at FF is +4.3 ps at sign-off
-(top-signoff-14). The top's SLVT share was 21.0% and the hierarchy's
-25.0%, against 35% (top-eco-6); the lane's is 32.0% (lane-route-6), and
-the top's was not measured on top-route-12. The synchronous reset reaches the eight route blocks from
+mean clock arrival and the top's together (review row 30); the lane pin
+offset of 245 ps was set from one run's shift of the lane's latest
+registers (top-route-12) and was not tried at other values. The hold
+margin at FF is +3.9 ps at sign-off (top-signoff-15) and +3.9 ps flat,
+and the paths out of the lanes keep +15.6 ps flat at FF, down from +39.5
+ps with the offset before. The skew within a lane rose from 47.2 to 69.4
+ps at SS with the pair buffer's six clock gates, and its cause was not
+traced (lane-route-6). The synchronous reset reaches the eight route blocks from
 one register in the hub (+4.5 ps on top-route-9 after the first swaps,
 118 ps after lane 7's route registers there; not read again on
 top-route-11). The top's placement now repeats
@@ -96,6 +102,11 @@ top's DRC judges the lanes' SRAM footprints, where the lane's own
 sign-off sees black boxes (review row 26).
 
 ## Release 1.0
+
+Release 1.0 carries the RTL before `12ce7a9`, without the three mends
+above, and its layout is not that of the present tree: the lane was sized
+from its synthesis and the `clk` lane pin offset was 200 ps. Its scripts
+run at `82dc66b`, which rebuilds it.
 
 Release 1.0 is commit `82dc66b`, built with `make signoff` in a clean
 clone with an empty `build/` and an empty home (run release-2,
