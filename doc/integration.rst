@@ -249,8 +249,9 @@ Programming the register ring
 
 A frame is six bytes on consecutive cycles of ``ring_in_valid``, followed by
 at least one cycle with ``ring_in_valid`` low. Byte 0 is the hop count (8
-for the top) or 0x80 for a broadcast, byte 1 is the address with bit 7 set
-for a write, and bytes 2 to 5 are the data, least significant byte first.
+for the top), or has bit 7 set for a broadcast (0x80 below), byte 1 is the
+address with bit 7 set for a write, and bytes 2 to 5 are the data, least
+significant byte first.
 Each frame returns on ``ring_out`` in order, a read with its data filled in.
 
 The band widths and operators are written by broadcast, so that the top and

@@ -394,7 +394,7 @@ count 8.
 
 A write frame taken by a node writes the register when its last byte
 arrives. A read frame taken by a node has its data bytes replaced by the
-register's value as they pass. A broadcast write (byte 0 equal to 0x80) is
+register's value as they pass. A broadcast write (bit 7 of byte 0 set) is
 taken by every node, and writes the register in every node that has it. A
 broadcast read is passed on unchanged. A frame to a register that a node
 does not have passes unchanged and writes nothing. Every frame leaves on
