@@ -51,7 +51,8 @@ endef
 
 # the gate and the floorplan check must reject damaged inputs, side by side,
 # one thread each
-LANE_REJECTS := gate_unmatched_port gate_mirrored_east_bank check_mirrored_east_bank check_widened_outline
+LANE_REJECTS := gate_unmatched_port gate_mirrored_east_bank check_mirrored_east_bank check_widened_outline \
+  check_crowded_floorplan
 LANE_CASE_JOBS ?= 3
 .PHONY: $(addprefix lane-reject-,$(LANE_REJECTS))
 
@@ -74,6 +75,11 @@ lane-reject-check_widened_outline: lane-case-widened_outline
 	$(call rejects,lane-check LANE_CHECK_ODB=$(LANE_WORK)/cases/widened_outline.odb LANE_CHECK_FLOORPLAN_ODB=$(LANE_WORK)/cases/widened_outline.odb \
 	  LANE_CHECK_LOG=check_widened_outline LANE_CHECK_CORES=1,\
 	  $(LANE_WORK)/cases/check_widened_outline.log,tests/cases/findings/lane_check_widened_outline.txt)
+
+lane-reject-check_crowded_floorplan: lane-case-crowded_floorplan lane-place
+	$(call rejects,lane-check LANE_CHECK_FLOORPLAN_ODB=$(LANE_WORK)/cases/crowded_floorplan.odb \
+	  LANE_CHECK_LOG=check_crowded_floorplan LANE_CHECK_CORES=1,\
+	  $(LANE_WORK)/cases/check_crowded_floorplan.log,tests/cases/findings/lane_check_crowded_floorplan.txt)
 
 # The whole sign-off: both levels to GDS, the command at each level, then
 # the project's own scripts. Every part runs, and the target fails if any

@@ -502,11 +502,17 @@ the core is 60.48 um wide and the die 62.208 x 287.28 um. That leaves about
 The outline is frozen with the RTL, and the flow takes the width as a
 setting (``LANE_DIE_WIDTH``) rather than sizing it from each synthesis, so a
 later RTL change fills the same outline and the top's lane origins stay
-where they are. The compaction's pair buffer of ``12ce7a9`` adds 415 um2 of
-cells and scan twins, which raises the utilization at the floorplan from
-53.7% to 56.1%. Sized again at 54%, the lane would be 64.8 um wide and
-18,616 um2, above the 17,900 um2 of the specification's lane outline (run
-lane-signoff-10).
+where they are. The start is 54% utilization within one point, measured
+on the floorplan with the scan twins counted. The lane misses it: with the
+compaction's pair buffer of ``12ce7a9`` (415 um2 of cells and scan twins)
+it starts at 56.2% (floorplan check, run lane-route-6). Sized again at
+54%, the lane is 64.8 um wide and 18,616 um2, above the 17,900 um2 of the
+specification's lane outline (run lane-signoff-10), and ABC's area script
+gives 57.8% (run lane-synth-1). Within one point needs 199 um2 less logic,
+8.5% of the lane's 2,334 um2 of cells and scan twins. The miss is listed in
+``signoff/pending`` as ``bje_lane_start_utilization``, and the floorplan
+check accepts a utilization outside 53 to 55% only at the figure that row
+gives.
 
 L outline
 ^^^^^^^^^

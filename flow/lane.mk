@@ -162,6 +162,11 @@ lane-gate-again:
 	$(LANE_ORFS) NUM_CORES=$(LANE_CHECK_CORES) run RUN_SCRIPT=$(abspath flow/scripts/place_gate.tcl) RUN_LOG_NAME_STEM=$(LANE_GATE_LOG) \
 	  GATE_ODB=$(abspath $(LANE_GATE_ODB)) GATE_SDC=$(abspath $(LANE_GATE_SDC))
 
+# a damaged copy of the lane's floorplan from tests/cases
+lane-case-crowded_floorplan: lane-floorplan
+	CASE_ODB=$(abspath $(LANE_CHECK_FLOORPLAN_ODB)) CASE_OUTPUT=$(abspath $(LANE_WORK)/cases/crowded_floorplan.odb) \
+	  openroad -exit -no_init -no_splash tests/cases/lane_crowded_floorplan.tcl
+
 # damaged copies of the placed lane from tests/cases
 lane-case-%: lane-place
 	CASE_ODB=$(abspath $(LANE_PLACED_ODB)) CASE_OUTPUT=$(abspath $(LANE_WORK)/cases/$*.odb) \

@@ -585,7 +585,7 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - router clean, deck clean, LVS clean
      - 18,616 (die)
    * - lane-route-6
-     - the lane of ``12ce7a9`` to GDS in the frozen outline, 62.208 um wide, 56.1% at the floorplan (``runs/lane-route-6.rst``)
+     - the lane of ``12ce7a9`` to GDS in the frozen outline, 62.208 um wide, 56.2% at the floorplan by the floorplan check, a miss against 54% within one point (``runs/lane-route-6.rst``)
      - +39.5 (global route, estimated)
      - 0
      - +16.0 (flow, estimated)
@@ -640,3 +640,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - 0
      - router and LVS clean; worst slew 0.262 ns; deck: M4.W.3 only, 47,513 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
      - 150,707 with the lanes
+   * - lane-synth-1
+     - the lane of ``12ce7a9`` synthesized with ABC's area script, to the floorplan: 57.8% at the floorplan (56.1% with the speed script), so no help towards 54% (``runs/lane-synth-1.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 9,635 (synthesized)

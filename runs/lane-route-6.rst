@@ -19,6 +19,11 @@ The routed lane on M1 to M9 (``scripts/gds_picture.py``, width 150).
 
 The whole sign-off of this layout is lane-signoff-11.
 
+The utilization at the floorplan above is the flow's floorplan log, taken
+before the floorplan stage adds 258 tie cells. The floorplan check counts
+them and reads 56.2%, a miss against the start of 54% within one point
+(``signoff/pending``, row ``bje_lane_start_utilization``).
+
 .. list-table::
    :header-rows: 1
 

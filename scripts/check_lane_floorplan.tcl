@@ -32,7 +32,7 @@ foreach inst [$start_block getInsts] {
   set used [expr {$used + [area_of $inst]}]
 }
 set start_utilization [expr {100.0 * $used / [core_area $start_block]}]
-# the outline frozen with the RTL, sized for 54% on the first syntheses
+# the outline frozen with the RTL
 set start_die [$start_block getDieArea]
 set start_micron [$start_block getDbUnitsPerMicron]
 set start_width [expr {double([$start_die dx]) / $start_micron}]
@@ -40,8 +40,38 @@ set start_height [expr {double([$start_die dy]) / $start_micron}]
 if {abs($start_width - 62.208) > 0.001 || abs($start_height - 287.28) > 0.001} {
   fail [format "the lane outline is %.3f x %.3f um, not the frozen 62.208 x 287.28 um" $start_width $start_height]
 }
-if {$start_utilization < 53.0} {
-  fail [format "utilization at the floorplan is %.1f%%, below the 54%% of the start" $start_utilization]
+# The start is 54% within one point. A utilization outside that passes only
+# as the miss listed in signoff/pending under bje_lane_start_utilization,
+# and only at the figure that the row gives.
+set listed_key bje_lane_start_utilization
+set listed_figure ""
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {![file readable $pending_file]} {
+  fail "cannot read $pending_file"
+} else {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex [split [string trim $line]] 0] ne $listed_key} {
+      continue
+    }
+    if {![regexp {\s([0-9]+\.[0-9])% at the floorplan} $line -> listed_figure]} {
+      fail "the row $listed_key in signoff/pending gives no figure 'N.N% at the floorplan'"
+    }
+  }
+  close $channel
+}
+set start_figure [format %.1f $start_utilization]
+if {abs($start_utilization - 54.0) > 1.0} {
+  set message [format "utilization at the floorplan is %s%%, more than one point from the 54%% of the start" $start_figure]
+  if {$listed_figure eq $start_figure} {
+    puts "MISS $message, listed in signoff/pending as $listed_key"
+  } elseif {$listed_figure ne ""} {
+    fail "$message; signoff/pending lists $listed_key at $listed_figure%"
+  } else {
+    fail $message
+  }
+} elseif {$listed_figure ne ""} {
+  fail "utilization at the floorplan is $start_figure%, within one point of 54%, but signoff/pending still lists $listed_key"
 }
 odb::dbDatabase_destroy $start_database
 
@@ -335,4 +365,8 @@ if {[llength $failures]} {
   puts "check_lane_floorplan: [llength $failures] failures"
   exit 1
 }
-puts "check_lane_floorplan: pass"
+if {$listed_figure ne ""} {
+  puts "check_lane_floorplan: pass, with the miss listed as $listed_key"
+} else {
+  puts "check_lane_floorplan: pass"
+}

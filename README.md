@@ -27,9 +27,13 @@ from those runs unless another run is named.
 
 - The lane gives SIGNOFF PASS (lane-signoff-11, again in top-route-13's
   `make signoff` as lane-signoff-12) in its frozen outline of 62.208 x
-  287.28 um, now at 56.1% utilization at the floorplan (53.7% before the
-  compaction's pair buffer). Sized again at 54% it came out 18,616 um2,
-  above the 17,900 um2 of its outline (lane-signoff-10).
+  287.28 um, but misses the start utilization of 54% within one point:
+  56.2% at the floorplan, by the floorplan check (lane-route-6). The
+  compaction's pair buffer adds 415 um2 inside the frozen outline. Sized
+  again at 54%, the lane came out 18,616 um2, above the die-area goal of
+  17,900 um2 (lane-signoff-10), and ABC's area script gives 57.8%
+  (lane-synth-1). The miss is the row `bje_lane_start_utilization` in
+  `signoff/pending`, and the floorplan check reports it by that row.
 - The top routes clean (0 router violations, no overflow) and its whole
   sign-off (top-signoff-15) gives SIGNOFF OPEN with 28 checks passed
   and only the M4.W.3 tool row open: setup +15.9 ps SS, hold +3.9 ps
@@ -65,6 +69,7 @@ from those runs unless another run is named.
 | Mutants caught | 26 of 30, 14 of 20 | lane 30 and 20, top 30 and 20 | signoff mutants |
 | Scan shift, every chain at 100 MHz | passes | passes on both levels, all chains (top-route-13) | `scan-sim-lane`, `scan-sim-top` |
 | No control output unknown after reset | passes | passes (top-route-13) | four-state reset simulation |
+| Lane utilization at the start | 54%, within one point | **miss:** 56.2% at the floorplan (53.7% before the compaction's pair buffer, release-2); row `bje_lane_start_utilization` in `signoff/pending` | lane-route-6, floorplan check (`lane-check`) |
 | Die area | lane at most 17,900 um2, top at most 388,400 um2 | lane 17,871 um2 (62.208 x 287.28 um, frozen), top 623.16 um square | sign-off goals |
 
 The lane's res_done mutant is caught only by the lane's own bench
@@ -199,7 +204,10 @@ integration, not a sign-off verdict.
 `bash .ci/run` is the test command: the bench, coverage and mutants at both
 levels, the lane through placement with its gate and floorplan check (each
 also run on a damaged input, which must fail with the findings listed in
-`tests/cases/findings/`), the top placed against the placed lane's views,
+`tests/cases/findings/`; the floorplan check holds the lane's start to
+54% utilization within one point, and accepts the lane's 56.2% only as the
+miss that `signoff/pending` lists, at that figure), the top placed against
+the placed lane's views,
 and `signoff run --early` at both levels. The top's netlist, database,
 floorplan and pin placement are built against the lane's floorplan views
 while the lane is placed (the same databases byte for byte as against the
