@@ -508,7 +508,8 @@ compaction's pair buffer of ``12ce7a9`` (415 um2 of cells and scan twins)
 it starts at 56.2% (floorplan check, run lane-route-6). Sized again at
 54%, the lane is 64.8 um wide and 18,616 um2, above the 17,900 um2 of the
 specification's lane outline (run lane-signoff-10), and ABC's area script
-gives 57.8% (run lane-synth-1). Within one point needs 199 um2 less logic,
+raises it (57.8% against 56.1% in the flow's floorplan log, run
+lane-synth-1). Within one point needs 199 um2 less logic,
 8.5% of the lane's 2,334 um2 of cells and scan twins. The miss is listed in
 ``signoff/pending`` as ``bje_lane_start_utilization``, and the floorplan
 check accepts a utilization outside 53 to 55% only at the figure that row

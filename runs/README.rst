@@ -641,7 +641,7 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - router and LVS clean; worst slew 0.262 ns; deck: M4.W.3 only, 47,513 markers over the lanes' SRAMs (drc-nested-macros: 0 outside)
      - 150,707 with the lanes
    * - lane-synth-1
-     - the lane of ``12ce7a9`` synthesized with ABC's area script, to the floorplan: 57.8% at the floorplan (56.1% with the speed script), so no help towards 54% (``runs/lane-synth-1.rst``)
+     - the lane of ``12ce7a9`` synthesized with ABC's area script, to the floorplan: 57.8% in the floorplan log (56.1% there with the speed script), so no help towards 54% (``runs/lane-synth-1.rst``)
      - not timed
      - not timed
      - not timed

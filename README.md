@@ -31,8 +31,8 @@ from those runs unless another run is named.
   56.2% at the floorplan, by the floorplan check (lane-route-6). The
   compaction's pair buffer adds 415 um2 inside the frozen outline. Sized
   again at 54%, the lane came out 18,616 um2, above the die-area goal of
-  17,900 um2 (lane-signoff-10), and ABC's area script gives 57.8%
-  (lane-synth-1). The miss is the row `bje_lane_start_utilization` in
+  17,900 um2 (lane-signoff-10), and ABC's area script raises it (57.8%
+  against 56.1% in the flow's floorplan log, lane-synth-1). The miss is the row `bje_lane_start_utilization` in
   `signoff/pending`, and the floorplan check reports it by that row.
 - The top routes clean (0 router violations, no overflow) and its whole
   sign-off (top-signoff-15) gives SIGNOFF OPEN with 28 checks passed
