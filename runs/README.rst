@@ -648,3 +648,11 @@ clocks. Area is the placed cell, tap and macro area of the level.
      - not routed
      - not run
      - 9,635 (synthesized)
+   * - top-drc-8
+     - the kit deck on top-route-13 (794 of 3,969 windows), the M4.W.3 tool row tried again with signoff 1.6d (``runs/top-drc-8.rst``)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - M4.W.3 only, 47,513 markers, all over the lanes' empty SRAM cells (drc-nested-macros passes)
+     - 150,707 with the lanes
